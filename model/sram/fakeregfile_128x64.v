@@ -1,0 +1,29 @@
+// Register file macro model
+
+module fakeregfile_128x64 (
+    input  wire        wclk,
+    input  wire        rclk,
+    input  wire        wen_in,
+    input  wire        ren_in,
+    input  wire [6:0]  waddr_in,
+    input  wire [6:0]  raddr_in,
+    input  wire [63:0] wdata_in,
+    input  wire [63:0] wmask_in,
+    output reg  [63:0] rdata_out
+);
+
+    reg [63:0] memory [0:127];
+
+    // Write the unmasked bits
+    always @(posedge wclk) begin
+        if (wen_in)
+            memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+
+    // Read a word, the old one on a collision with a write
+    always @(posedge rclk) begin
+        if (ren_in)
+            rdata_out <= memory[raddr_in];
+    end
+
+endmodule

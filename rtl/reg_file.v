@@ -1,0 +1,184 @@
+// Register file
+
+module reg_file (
+    input  wire        clk,
+    input  wire        reset,
+    input  wire        access_enable,
+    input  wire        access_write,
+    input  wire [7:0]  access_address,
+    input  wire [31:0] access_write_data,
+    output reg  [31:0] read_data,
+    input  wire [7:0]  row_accepted,
+    input  wire [7:0]  row_dropped,
+    input  wire [7:0]  col_valid,
+    input  wire [7:0]  col_credit_error,
+    input  wire [31:0] xp_credit_errors,
+    output wire [63:0] row_mask,
+    output wire [63:0] col_mask,
+    output reg  [7:0]  xp_limit,
+    output wire [55:0] col_limit
+);
+
+    localparam [4:0] GROUP_ROW_MASK = 5'h00;
+    localparam [4:0] GROUP_COL_MASK = 5'h01;
+    localparam [4:0] GROUP_XP_LIMIT = 5'h02;
+    localparam [4:0] GROUP_COL_LIMIT = 5'h03;
+    localparam [4:0] GROUP_ACCEPTED = 5'h04;
+    localparam [4:0] GROUP_DROPPED = 5'h05;
+    localparam [4:0] GROUP_SENT = 5'h06;
+    localparam [4:0] GROUP_ERRORS = 5'h07;
+
+    wire [4:0]   group;
+    wire [2:0]   index;
+    wire [7:0]   write_select;
+    wire [7:0]   xp_clamped;
+    wire [6:0]   col_clamped;
+    reg  [7:0]   sent_events;
+    reg  [7:0]   col_error_events;
+    reg  [6:0]   error_sum;
+    reg  [6:0]   error_increment;
+    reg  [31:0]  credit_errors;
+    wire [255:0] accepted_counts;
+    wire [255:0] dropped_counts;
+    wire [255:0] sent_counts;
+    integer      row;
+
+    // Decode the register address
+    assign group = access_address[7:3];
+    assign index = access_address[2:0];
+    assign write_select = (access_enable && access_write) ? (8'd1 << index) : 8'd0;
+
+    // Clamp written limits to their ranges
+    assign xp_clamped = (access_write_data == 32'd0) ? 8'd1 :
+                        (access_write_data > 32'd128) ? 8'd128 : access_write_data[7:0];
+    assign col_clamped = (access_write_data == 32'd0) ? 7'd1 :
+                         (access_write_data > 32'd64) ? 7'd64 : access_write_data[6:0];
+
+    // Hold masks, column limits and per-row counters
+    genvar unit;
+    generate
+        for (unit = 0; unit < 8; unit = unit + 1) begin : g_unit
+            reg [7:0]  row_mask_value;
+            reg [7:0]  col_mask_value;
+            reg [6:0]  col_limit_value;
+            reg [31:0] accepted;
+            reg [31:0] dropped;
+            reg [31:0] sent;
+
+            always @(posedge clk) begin
+                if (reset)
+                    row_mask_value <= 8'hFF;
+                else if (write_select[unit] && group == GROUP_ROW_MASK)
+                    row_mask_value <= access_write_data[7:0];
+            end
+
+            always @(posedge clk) begin
+                if (reset)
+                    col_mask_value <= 8'hFF;
+                else if (write_select[unit] && group == GROUP_COL_MASK)
+                    col_mask_value <= access_write_data[7:0];
+            end
+
+            always @(posedge clk) begin
+                if (reset)
+                    col_limit_value <= 7'd16;
+                else if (write_select[unit] && group == GROUP_COL_LIMIT)
+                    col_limit_value <= col_clamped;
+            end
+
+            // Add the increments of a write cycle to the written value
+            always @(posedge clk) begin
+                if (reset)
+                    accepted <= 32'd0;
+                else if (write_select[unit] && group == GROUP_ACCEPTED)
+                    accepted <= access_write_data + {31'd0, row_accepted[unit]};
+                else
+                    accepted <= accepted + {31'd0, row_accepted[unit]};
+            end
+
+            always @(posedge clk) begin
+                if (reset)
+                    dropped <= 32'd0;
+                else if (write_select[unit] && group == GROUP_DROPPED)
+                    dropped <= access_write_data + {31'd0, row_dropped[unit]};
+                else
+                    dropped <= dropped + {31'd0, row_dropped[unit]};
+            end
+
+            always @(posedge clk) begin
+                if (reset)
+                    sent <= 32'd0;
+                else if (write_select[unit] && group == GROUP_SENT)
+                    sent <= access_write_data + {31'd0, sent_events[unit]};
+                else
+                    sent <= sent + {31'd0, sent_events[unit]};
+            end
+
+            assign row_mask[8*unit +: 8] = row_mask_value;
+            assign col_mask[8*unit +: 8] = col_mask_value;
+            assign col_limit[7*unit +: 7] = col_limit_value;
+            assign accepted_counts[32*unit +: 32] = accepted;
+            assign dropped_counts[32*unit +: 32] = dropped;
+            assign sent_counts[32*unit +: 32] = sent;
+        end
+    endgenerate
+
+    // Hold the crosspoint credit limit
+    always @(posedge clk) begin
+        if (reset)
+            xp_limit <= 8'd128;
+        else if (write_select[0] && group == GROUP_XP_LIMIT)
+            xp_limit <= xp_clamped;
+    end
+
+    // Register column events, which arrive from the far partitions
+    always @(posedge clk) begin
+        if (reset) begin
+            sent_events <= 8'd0;
+            col_error_events <= 8'd0;
+        end else begin
+            sent_events <= col_valid;
+            col_error_events <= col_credit_error;
+        end
+    end
+
+    // Sum all credit errors of a cycle, then add them one cycle later
+    always @(*) begin
+        error_sum = 7'd0;
+        for (row = 0; row < 8; row = row + 1) begin
+            error_sum = error_sum + {3'd0, xp_credit_errors[4*row +: 4]} + {6'd0, col_error_events[row]};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reset)
+            error_increment <= 7'd0;
+        else
+            error_increment <= error_sum;
+    end
+
+    always @(posedge clk) begin
+        if (reset)
+            credit_errors <= 32'd0;
+        else if (write_select[0] && group == GROUP_ERRORS)
+            credit_errors <= access_write_data + {25'd0, error_increment};
+        else
+            credit_errors <= credit_errors + {25'd0, error_increment};
+    end
+
+    // Select the read word
+    always @(*) begin
+        case (group)
+            GROUP_ROW_MASK:  read_data = {24'd0, row_mask[8*index +: 8]};
+            GROUP_COL_MASK:  read_data = {24'd0, col_mask[8*index +: 8]};
+            GROUP_XP_LIMIT:  read_data = (index == 3'd0) ? {24'd0, xp_limit} : 32'd0;
+            GROUP_COL_LIMIT: read_data = {25'd0, col_limit[7*index +: 7]};
+            GROUP_ACCEPTED:  read_data = accepted_counts[32*index +: 32];
+            GROUP_DROPPED:   read_data = dropped_counts[32*index +: 32];
+            GROUP_SENT:      read_data = sent_counts[32*index +: 32];
+            GROUP_ERRORS:    read_data = (index == 3'd0) ? credit_errors : 32'd0;
+            default:         read_data = 32'd0;
+        endcase
+    end
+
+endmodule

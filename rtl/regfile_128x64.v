@@ -1,0 +1,26 @@
+// Row buffer register file
+
+module regfile_128x64 (
+    input  wire        clk,
+    input  wire        write_enable,
+    input  wire [6:0]  write_address,
+    input  wire [63:0] write_data,
+    input  wire        read_enable,
+    input  wire [6:0]  read_address,
+    output wire [63:0] read_data
+);
+
+    // Tie the write masks on, since every write is a whole word
+    fakeregfile_128x64 u_macro (
+        .wclk     (clk),
+        .rclk     (clk),
+        .wen_in   (write_enable),
+        .ren_in   (read_enable),
+        .waddr_in (write_address),
+        .raddr_in (read_address),
+        .wdata_in (write_data),
+        .wmask_in ({64{1'b1}}),
+        .rdata_out(read_data)
+    );
+
+endmodule

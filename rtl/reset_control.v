@@ -1,0 +1,61 @@
+// Reset control
+
+module reset_control (
+    input  wire clk,
+    input  wire reg_clk,
+    input  wire rst_n,
+    input  wire reg_rst_n,
+    input  wire test_mode,
+    output wire core_reset,
+    output wire pair_reset,
+    output wire reg_reset
+);
+
+    localparam [4:0] ENTRY_CYCLES = 5'd24;
+
+    wire      core_sync;
+    wire      reg_sync;
+    wire      entry_done;
+    reg [4:0] entry_count;
+    reg       reset_stage;
+    reg       top_stage;
+
+    // Synchronize both resets in their own domains
+    sync_2ff u_core_sync (
+        .clk     (clk),
+        .data_in (rst_n),
+        .data_out(core_sync)
+    );
+
+    sync_2ff u_reg_sync (
+        .clk     (reg_clk),
+        .data_in (reg_rst_n),
+        .data_out(reg_sync)
+    );
+
+    // Delay reset entry so that the reg_clk half stops acknowledging before any core register clears
+    assign entry_done = (entry_count >= ENTRY_CYCLES);
+
+    always @(posedge clk) begin
+        if (core_sync)
+            entry_count <= 5'd0;
+        else if (!entry_done)
+            entry_count <= entry_count + 5'd1;
+    end
+
+    // Leave reset in the cycle after the synchronized rst_n rises
+    always @(posedge clk) begin
+        reset_stage <= !core_sync && entry_done;
+    end
+
+    // Match the register stage that the partitions add inside
+    always @(posedge clk) begin
+        top_stage <= reset_stage;
+    end
+
+    // Take the resets from their pins in test mode
+    assign core_reset = test_mode ? !rst_n : top_stage;
+    assign pair_reset = test_mode ? !rst_n : reset_stage;
+    assign reg_reset = test_mode ? !reg_rst_n : !reg_sync;
+
+endmodule

@@ -1,0 +1,140 @@
+Design review
+=============
+
+The plan of the tile was reviewed against the requirements before design work
+started. Each row below is a case that the plan failed, with the fix now in
+the plan or the reason for none, and the test or run that covers it. Rows 1 to
+9 come from that review. Rows 10 to 12 come from a second review of the reset
+and credit changes that the interface needed.
+
+Bench runs are runs of the top-level testbench ``tb/xbar_tile_tb.sv`` with the
+plusarg given. Runs built at R = 1, 2 and 3 use the read-ahead depth as a
+define. The two Murphi models are the credit protocol model and the
+crosspoint pipeline model (Crossbar tile plan, Protocol models). Both pass,
+and the rejected rules of rows 1 to 3 fail in the pipeline model with the
+traces that the plan lists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - At R = 1 a read needs room for two flits in a read-ahead of one, so it
+       never starts. With rows 0 and 1 sending to column 0, the word that
+       holds f1 and f2 is never read and the queue of row 0 stops for good.
+     - serious
+     - At R = 1 the read starts when the output scheduler grants a crosspoint
+       whose read-ahead is empty and whose head is in the RAM. The first flit
+       goes to the column multiplexer and the second into read-ahead.
+     - pipeline model at R = 1, 2, 3. ``+test=contention`` built at R = 1, 2
+       and 3.
+   * - 2
+     - With a RAM backlog and one row streaming, a read takes the port in the
+       cycle in which f0 and f1 complete a word. The write moves one cycle
+       later and f2 arrives while both staging places are full, so f2 is lost.
+     - serious
+     - The second flit of a word is written straight from the entry register.
+       It waits in the second place only when a read takes the port, and the
+       word is written in the next cycle.
+     - pipeline model. ``+test=workload`` and ``+test=contention``, which
+       stream one row into a stalled column at both read phases.
+   * - 3
+     - At R = 2 a read of {a, b} is in flight when flit c finds the RAM empty.
+       c enters read-ahead on the same edge as a and b, so a flit is lost or
+       overtaken. The lone-flit move fails in the same way.
+     - serious
+     - A flit bypasses the RAM, or a lone flit moves, only when the RAM holds
+       no word, no read is in flight and read-ahead has room after the
+       returning data. Returning data enters first.
+     - pipeline model. ``+test=random`` with odd-length bursts and column
+       stalls.
+   * - 4
+     - The partitions leave reset one cycle after the top. A credit from a
+       grant in the top's last reset cycle meets a cleared count, which wraps
+       to 255, and crosspoint (0, 0) is never served again.
+     - serious
+     - The core reset reaches every flip-flop through the same number of
+       stages. An in-flight count never falls below zero, and a credit at zero
+       is dropped and counted.
+     - credit protocol model. ``+test=reset_core`` at every offset against a
+       grant, with ``CREDIT_ERRORS`` staying 0.
+   * - 5
+     - A counter read is acknowledged while ``reg_req`` is high. A core reset
+       alone clears the core half, which sees the request again and returns 0,
+       so the access is performed twice and ``reg_rdata`` changes.
+     - serious
+     - ``reg_ack`` and ``reg_rdata`` are held in ``reg_clk`` flops until
+       ``reg_req`` falls. The ``reg_clk`` half sees the core reset and
+       forwards nothing during it. An access not yet acknowledged is
+       performed once after the reset.
+     - ``+test=reset_core`` and ``+test=reset_reg`` in each cycle of a read
+       and of a write.
+   * - 6
+     - With a 360 ps trunk and 190 ps leaves, a partition's far registers
+       arrive at 584 to 617 ps and the west column's row 7 registers at about
+       625 ps, against 595 ps.
+     - serious
+     - Trunk 270 ps on M6 and M7, leaf trees 250 ps, 75 ps spare. SLVT clock
+       cells, the measured layer resistance, and a tap at the middle of the
+       west column.
+     - first clock tree of both levels and flat timing, not yet run.
+   * - 7
+     - A crosspoint limit field can hold 200, which lets 200 flits go toward
+       a crosspoint whose RAM holds 128.
+     - minor
+     - A limit written out of range is clamped to it. The pipeline model
+       shows that 130 would already overflow the RAM at R = 1.
+     - ``+test=clamp`` writes 0, 129, 255 and 0xFFFFFFFF and checks the
+       read-back and the traffic. Pipeline model.
+   * - 8
+     - After a scan flop's clock-to-output and setup and OCV on both clock
+       branches, about 720 ps of a cycle are left, not 820. The row bus from
+       row 7 to ``u_pair3`` is about 1,050 um, not 900.
+     - minor
+     - The plan uses 720 ps and 1,050 um, routes the row bus and credit
+       return on M6 and M7 with repeaters, and puts any extra stage on the
+       row bus only.
+     - placed timing of the first synthesized top at SS, and the routed top,
+       not yet run.
+   * - 9
+     - A partition with 4,900 um2 of cells gives 50.9% utilization, but its
+       9,500 scan flops alone take about 3,500 um2.
+     - minor
+     - About 6,000 um2 of cells, a partition about 156 um wide and a west
+       column about 108 um wide, sized again from the first synthesis.
+     - first synthesis area of ``column_pair`` and the floorplan check, not
+       yet run.
+   * - 10
+     - A partner that leaves reset before the tile sends row flits in the
+       first cycles after ``rst_n`` rises. The tile is still in reset and
+       loses them, and their credits are never returned.
+     - serious
+     - The interface fixes the 8th rising ``clk`` edge after ``rst_n`` rises
+       as the first at which ``row_valid`` and ``col_credit`` may be high.
+       The core leaves reset by the 7th.
+     - ``+test=reset_core`` and ``+test=reset_both`` send a flit exactly at
+       the 8th edge.
+   * - 11
+     - A register write is acknowledged while the core is already in reset,
+       and the reset then clears the register, so an acknowledged write is
+       lost.
+     - serious
+     - The core enters reset 24 cycles after the synchronized ``rst_n``
+       falls. The ``reg_clk`` half learns of the reset first and stops
+       acknowledging. ``rst_n`` lasts at least 64 ``clk`` cycles.
+     - ``+test=reset_core`` with a write in each cycle around the fall of
+       ``rst_n``.
+   * - 12
+     - A ``col_credit`` pulse at a zero count is dropped inside the partition,
+       which has no way to report it, so ``CREDIT_ERRORS`` misses it.
+     - minor
+     - The partition has a registered two-bit ``col_credit_error`` output,
+       which the top adds with all other credit errors into
+       ``CREDIT_ERRORS``.
+     - credit protocol model. ``+test=registers`` pulses ``col_credit`` at
+       zero on all eight columns in one cycle.

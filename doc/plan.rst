@@ -1,0 +1,882 @@
+Crossbar tile plan
+==================
+
+The crossbar tile ``xbar_tile`` switches the eight row inputs of one switch
+plane to its eight column outputs, one 128-bit flit per cycle on every link at
+1.0625 GHz (136 Gb/s). It is built in the ASAP7 kit as a top level and one
+partition, ``column_pair``, which is placed four times. This page is the
+specification of the tile and the plan for building it. What you can see at
+the ports and registers is specified in the Crossbar tile interface, and this
+page doesn't repeat it.
+
+Data flow
+---------
+
+A flit that arrives on row i is registered at the west edge and written into
+the row buffer of row i, in the queue of its column (bits 2:0 of the flit).
+The input scheduler of row i picks one queue per cycle whose crosspoint has
+credit, reads the flit and puts it on the row bus. The row bus carries all
+eight rows east along the north strip into every partition. There the flit is
+written into crosspoint (i, j), which buffers up to 128 flits. The output
+scheduler of column j drains one flit per cycle from the eight crosspoints of
+its column onto the column port, and returns each freed slot as a credit to the
+input scheduler of its row. The input and output sides wait on each other only
+through these credits.
+
+Units and levels
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 8 60
+
+   * - Unit
+     - Level
+     - Count
+     - Contents
+   * - Row input
+     - top
+     - 8
+     - port register, column decode, queue write pointers, full check
+   * - Row buffer
+     - top
+     - 8
+     - two ``regfile_128x64`` side by side, eight queues of 16 flits
+   * - Input scheduler
+     - top
+     - 8
+     - round-robin pick, queue counts, crosspoint in-flight counts, row credit
+   * - Row bus
+     - top
+     - 1
+     - 1,024 data bits and 64 write enables, registered beside the row buffers
+   * - Credit return
+     - top
+     - 1
+     - 64 crosspoint credits, registered beside the input schedulers
+   * - Register port
+     - top
+     - 1
+     - handshake on ``reg_clk``, register file and counters on ``clk``
+   * - Crosspoint
+     - partition
+     - 16
+     - one ``sram_64x256``, write staging, read-ahead, bypass
+   * - Output scheduler
+     - partition
+     - 2
+     - round-robin grant, column in-flight count, 8:1 column multiplexer,
+       column output register
+
+Every SRAM, clock gate and synchronizer sits behind its own wrapper
+(``sram_64x256``, ``regfile_128x64``, ``clock_gate``, ``sync_2ff``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+     - Macros
+   * - Top
+     - ``xbar_tile``
+     - 1
+     - 18,000
+     - 16 ``fakeregfile_128x64``
+   * - Partition
+     - ``column_pair``
+     - ``u_pair0`` to ``u_pair3``
+     - 26,000 each
+     - 16 ``fakeram7_64x256`` each
+
+``u_pairK`` serves columns 2K and 2K+1. The four copies are identical and
+don't know their column numbers, so the top decodes the column of each flit
+into the write enables of the row bus. The partition is instantiated without a
+parameter override. Its ports, with the budgets derived under Timing budgets,
+are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 6 8 8 58
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Source or destination
+   * - ``clk``, ``reset``
+     - in
+     - 1 each
+     - north
+     - clock tap of the trunk, top register ``reset_stage``
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     - north
+     - top ports
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 12 each
+     - north
+     - top ports ``scan_in`` and ``scan_out``, bits 12K to 12K+11
+   * - ``row_data``
+     - in
+     - 1024
+     - north
+     - row bus register
+   * - ``row_write``
+     - in
+     - 16
+     - north
+     - row bus register, write enables of columns 2K and 2K+1
+   * - ``xp_credit``
+     - out
+     - 16
+     - north
+     - credit return register beside the input schedulers
+   * - ``cfg_row_mask``
+     - in
+     - 16
+     - north
+     - ``COL_MASK`` registers of columns 2K and 2K+1
+   * - ``cfg_col_limit``
+     - in
+     - 14
+     - north
+     - clamped ``COL_CREDIT_LIMIT`` registers of columns 2K and 2K+1
+   * - ``col_credit_error``
+     - out
+     - 2
+     - north
+     - ``CREDIT_ERRORS`` adder in the north strip
+   * - ``col_data``
+     - out
+     - 256
+     - south
+     - top ports ``col_data``, columns 2K and 2K+1
+   * - ``col_valid``
+     - out
+     - 2
+     - south
+     - top ports ``col_valid``
+   * - ``col_credit``
+     - in
+     - 2
+     - south
+     - top ports ``col_credit``
+
+Memories
+--------
+
+The row buffer of row i is one memory of 128 words by 128 bits, made of two
+``fakeregfile_128x64`` that share their addresses. Its address is the column
+(3 bits) above a 4-bit slot pointer, and its write masks are tied to ones. The
+kit's register file has separate read and write ports, so the buffer is written
+and read in the same cycle. A read of the slot being written returns the old
+word, which never matters because a queue is read only after its flit was
+written.
+
+The crosspoint memory is one ``fakeram7_64x256``, a single-port RAM of 64
+words by 256 bits. Each word holds two flits, so a stream of one flit per
+cycle needs one write and one read every second cycle, and the single port
+serves both. The queue of a crosspoint runs from read-ahead (the head) through
+the RAM to the write staging (the tail).
+
+Crosspoint queue
+~~~~~~~~~~~~~~~~
+
+The crosspoint works by the following rules in every cycle, in this order.
+
+1. A flit granted in the last cycle leaves for the column multiplexer. It
+   comes from read-ahead, or at R = 1 and 2 from the RAM output when
+   read-ahead is empty and the read data returns in this cycle.
+2. Returning read data enters read-ahead ahead of any other flit, less the
+   flit that the multiplexer took.
+3. A read starts by the read-start rule below. A read has the port before any
+   write.
+4. A word held back by a read in the last cycle is written.
+5. A lone flit in the first staging place moves into read-ahead when the RAM
+   holds no word, no read starts and read-ahead has room after steps 1 and 2.
+6. The flit in the entry register goes straight into read-ahead (bypass) when
+   the staging was empty at the start of the cycle and the conditions of
+   step 5 hold. Otherwise it enters the first staging place if that is free.
+   If the first place holds a flit, the two are written as one word straight
+   from the entry register. When the port is taken, the flit waits in the
+   second place and the word is written in the next cycle.
+
+Read-ahead holds R flits in flops. R is 2 as planned, and the RTL accepts 1 to
+3 through the define ``XBAR_READ_AHEAD``. The read-start rule counts the flits
+in read-ahead after this cycle's departure, with the returning data included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - R
+     - A read starts when
+     - The crosspoint is ready for a grant when
+   * - 1
+     - the output scheduler grants it, read-ahead is empty and the RAM holds
+       a word
+     - read-ahead holds a flit, or it is empty and the RAM holds a word
+   * - 2
+     - read-ahead will hold no flit and the RAM holds a word
+     - read-ahead holds a flit, or a read starts in this cycle
+   * - 3
+     - read-ahead will hold at most one flit and the RAM holds a word
+     - read-ahead holds a flit
+
+In the last column, read-ahead is counted at the end of the cycle, after the
+departure and every entry of that cycle.
+
+At R = 1 and 2 the RAM output also feeds the column multiplexer in its return
+cycle. At R = 3 it is registered into read-ahead first, which takes the RAM's
+218 ps read time (an estimate from the typical-only view) off the column path.
+At R = 1 the pick drives the RAM enable and address within one cycle. Reads
+never start in two cycles in a row, so a held-back word waits at most one
+cycle. The crosspoint pipeline model proves both statements at every R.
+
+With ``XP_CREDIT_LIMIT`` clamped to 128 (two flits for each of the 64 words),
+the RAM never overflows at any R. The pipeline model shows how little margin
+that leaves. A credit of two flits per word plus 2 overflows the RAM at R = 1,
+and plus 3 at R = 2, so a limit of 130 would overflow the RAM at R = 1.
+
+Pipeline and fixed timings
+--------------------------
+
+Cycle 0 is the cycle in which a flit is on its row port with ``row_valid``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Cycle
+     - Level
+     - Step
+   * - 0
+     - top
+     - row input register captures the flit
+   * - 1
+     - top
+     - flit is written into its queue, and the queue count rises
+   * - 2
+     - top
+     - input scheduler picks the queue, starts the read, raises the in-flight
+       count of the crosspoint and registers the row credit
+   * - 3
+     - top
+     - row buffer data (218 ps after the edge, an estimate) is registered on
+       the row bus with its write enable, and the row credit is on the port
+   * - 4
+     - top to partition
+     - row bus crosses the north strip into the entry register of the
+       partition
+   * - 5
+     - partition
+     - crosspoint takes the flit, and an empty crosspoint passes it into
+       read-ahead
+   * - 6
+     - partition
+     - output scheduler grants the crosspoint and registers the grant
+   * - 7
+     - partition
+     - column multiplexer feeds the column output register
+   * - 8
+     -
+     - flit is on the column port
+
+The three fixed timings are met as follows.
+
+* Latency. A flit reaches its column port 8 cycles after it arrives, against
+  the limit of 12. The 4 spare cycles are kept for a stage that the floorplan
+  may need, which goes on the row bus and never on the credit return.
+* Slot reuse. A slot is freed in the cycle of its grant (g). ``xp_credit`` is
+  registered at the partition boundary (g+1) and again beside the input
+  scheduler (g+2), and the in-flight count falls at the end of g+2. A pick in
+  g+3 can use the slot, against the limit of 4.
+* Pick. Each input scheduler picks and updates its queue counts and in-flight
+  counts in one cycle. The eligibility of the eight queues comes from
+  registered counts, so the pick is a round-robin priority encoder and one
+  increment.
+
+Credit loops
+------------
+
+Three credit loops bound the throughput. Each is given here by its round trip
+in cycles, which is the smallest credit that keeps one flit per cycle moving.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Loop
+     - Round trip
+     - Credit
+   * - Row queue
+     - row credit on the port 3 cycles after arrival, plus the upstream
+       partner's own delay
+     - 16 per queue, fixed
+   * - Crosspoint
+     - pick in cycle 2, grant in cycle 6, count falls in cycle 8, next pick
+       in cycle 9, so 7 cycles
+     - ``XP_CREDIT_LIMIT``, 1 to 128, at least 7 for full rate
+   * - Column
+     - grant in g, flit on the port in g+2, credit back after the partner's
+       delay D, grant with that credit in g+D+4
+     - ``COL_CREDIT_LIMITj``, 1 to 64, at least D+4 for full rate
+
+Every in-flight count compares with its limit, so a limit written during
+traffic creates or loses no credit. A credit that finds its count at zero is
+dropped and counted in ``CREDIT_ERRORS``. The partition reports dropped column
+credits on ``col_credit_error``, and the top adds them with its own crosspoint
+credit errors.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - ``clk``
+     - ``reg_clk``
+   * - func
+     - 0
+     - 0
+     - 941.18 ps
+     - 5 ns
+   * - shift
+     - 1
+     - 1
+     - 10 ns
+     - 10 ns
+   * - capture
+     - 0
+     - 1
+     - 10 ns
+     - 10 ns
+
+``clk`` enters at the north-east corner. ``reg_clk`` is asynchronous to
+``clk`` and serves only the ``reg_clk`` half of the register port, which holds
+the request, ``reg_ack`` and ``reg_rdata``. The two halves pass a request
+level and an acknowledge level through ``sync_2ff``, and the register data
+crosses as a bus that is held stable while the levels cross.
+
+In test_mode the synchronized resets and the entry delay are replaced by the
+reset pins, and the partition's reset register is bypassed. Clock gates take
+``scan_en`` on their test enable, so they are open during shift.
+
+Resets
+------
+
+Each reset is asynchronous at its pin, passes through a ``sync_2ff`` of its own
+domain and is then used as a synchronous reset, because no scan flop of the kit
+has an asynchronous reset.
+
+The core reset runs through these stages after its synchronizer:
+
+1. an entry counter, which raises the core reset 24 cycles after the
+   synchronized ``rst_n`` falls and drops it in the cycle after it rises,
+2. the top register ``reset_stage``,
+3. one more register, inside each partition for the partition's flip-flops
+   and in the top for the top's.
+
+Every core flip-flop is therefore reset by the same edge and leaves reset on
+the same edge, top and partitions alike. In the sequence below, edge n is the
+n-th rising ``clk`` edge after the change at the pin. A synchronizer takes 2
+edges, or 3 when its first stage goes metastable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Event after ``rst_n`` falls
+     - Earliest edge
+     - Latest edge
+   * - synchronized ``rst_n`` low
+     - 2
+     - 3
+   * - ``reg_clk`` half sees ``rst_n`` low, stops acknowledging and drops its
+       request level (1 to 3 ``reg_clk`` periods)
+     - 6
+     - 16
+   * - request level reads low on the ``clk`` side
+     - 8
+     - 19
+   * - entry counter raises the core reset
+     - 26
+     - 27
+   * - every core flip-flop takes its reset value
+     - 29
+     - 30
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Event after ``rst_n`` rises
+     - Earliest edge
+     - Latest edge
+   * - synchronized ``rst_n`` high
+     - 2
+     - 3
+   * - core reset falls
+     - 3
+     - 4
+   * - core flip-flops run normally
+     - 6
+     - 7
+   * - first edge at which the ports are sampled
+     - 8
+     - 8
+
+The entry delay lets the ``reg_clk`` half learn of the reset, stop
+acknowledging and drop its request level, and lets that level cross to
+``clk``, at least 10 edges before any core register is cleared. A write
+acknowledged before that time was performed before the reset, and no write is
+acknowledged and then lost. The first sampling edge, 8, leaves one edge to
+spare over the latest exit.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+The core reset must clear the register port handshake and then every core
+flip-flop. The handshake is cleared during the entry delay, whatever the
+length of the reset. A flip-flop needs one reset edge, and every pipeline is
+cleared by that same edge because all stages leave reset together. The
+synchronized ``rst_n`` must therefore stay low for the 24 cycles of the entry
+delay and one more, and the synchronizer can shorten a low pulse by one cycle,
+so ``rst_n`` needs at least 26 ``clk`` cycles. The specification sets 64
+``clk`` cycles, which leaves 38 cycles of margin, and also 4 ``reg_clk``
+periods, which binds only if ``clk`` runs more than 16 times as fast as
+``reg_clk``.
+
+The register domain reset needs its synchronizer (2 or 3 edges) and one edge
+in reset, which makes 4 ``reg_clk`` periods. When the ``reg_clk`` half leaves
+reset after that time, an access that it forwarded just before the reset has
+already raised the acknowledge level that it then reads, so it waits for that
+level to fall before it forwards a new request.
+
+Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset alone clears every queue, crosspoint, count and register. The
+``reg_clk`` half keeps a request that was not acknowledged and forwards it
+once after the core reset, when the acknowledge level reads low. A register
+domain reset alone clears only the ``reg_clk`` half. Traffic and the register
+file are not disturbed, and the core completes an access that it has started.
+
+Scan
+----
+
+Every flip-flop is placed on a scan chain after placement. A chain holds one
+clock domain, at most 1,000 flip-flops, and never ends on the first stage of a
+synchronizer. The ports follow the interface: 12 chains per partition and 60
+scan ports at the top, of which 48 are partition chains, 11 are top ``clk``
+chains and 1 is the ``reg_clk`` chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Flip-flops (estimate)
+     - R = 1
+     - R = 2
+     - R = 3
+   * - Partition: staging, read-ahead, entry, outputs
+     - 7,458
+     - 9,506
+     - 11,554
+   * - Partition: crosspoint and scheduler control
+     - 450
+     - 450
+     - 450
+   * - Per partition chain (12 chains)
+     - 660
+     - 830
+     - 1,000
+
+At R = 3 the partition chains are full. If the first synthesis at R = 3 gives
+more than 12,000 flip-flops per partition, R = 3 can't be chosen without more
+scan ports. The top holds about 4,700 ``clk`` flip-flops, about 430 per chain,
+and about 45 ``reg_clk`` flip-flops.
+
+Clock gating
+------------
+
+Wide registers that load under an enable sit behind a ``clock_gate``: the two
+staging places and the R read-ahead places of every crosspoint, the entry
+register of every row in a partition, and the row input and row bus registers
+at the top. That is 72 gates per partition at R = 2 and 16 at the top. Their
+test enable is ``scan_en``. The wrapper instantiates the RVT cell
+``ICGx1_ASAP7_75t_R``, and the clock tree stage swaps every gate for its SLVT
+version of the same footprint, because the tree of a partition has no room for
+RVT delay.
+
+Floorplan
+---------
+
+The die is a rectangle 1.6 times as wide as tall, about 770 by 480 um, and its
+outline is fixed at RTL freeze from measured areas. It is derived as follows.
+
+* A partition holds two columns of eight ``fakeram7_64x256`` (33.25 by
+  46.8 um). Eight stacked take 374.4 um, so the partition is 380 um tall. Two
+  macro widths and a central channel of 88 um take 154.5 um, so it is 156 um
+  wide.
+* The partition's 16 macros take 24,900 um2. With about 6,000 um2 of cells at
+  52% utilization, the area is (24,900 + 6,000) / 0.52 = 59,400 um2, which is
+  156 by 380 um. The outline is sized again from the first synthesis as
+  (24,900 + cell area) / (0.52 x 380 um).
+* Width: a west column of 108 um, four partitions of 156 um and three channels
+  of 12 um make 768 um, or 770 um.
+* Height: 10 um of port strip under the partitions, 380 um of partition and a
+  north strip of 90 um make 480 um.
+
+The partitions sit side by side along the south edge in column order, 10 um
+above the die edge so that the top can place its column port buffers. The
+channels between them are at most 12 um. In a partition the west macro column
+is mirrored (MY) and the east column is not (R0), so every macro faces the
+88 um channel. The crosspoint logic of row i lies beside the pins of its two
+macros. The entry register stands at the north end of the channel, beside the
+pins, so the north strip crossing gets the whole cycle. Each column
+multiplexer gathers its eight read-ahead registers down the channel to the
+column output register at the south edge.
+
+The west column holds the row ports (row 0 to the north), the row input
+registers, the 16 ``fakeregfile_128x64`` (8.36 by 33.6 um, pins toward the
+schedulers) and the input schedulers. The north strip carries the row bus east
+to the north edge of each partition and the credits back west, and holds the
+register port and the register file.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Partitions route signals on M2 to M6, and the top on M2 to M7. The top crosses
+a partition only on M7, which is vertical, so every horizontal top net stays
+in the north strip or the west column. The row bus and the credit return run
+on M6 and M7 with repeaters about every 140 um. M8 and M9 carry power.
+
+Power grid
+----------
+
+Each partition has M1 and M2 rails and M5 and M6 straps, with its supply pins
+on M6. The top reaches them on M7 from M8. M8 and M9 carry power across the
+die, and the grid is fed at a regular array of points on M9 that models the
+chip's bumps.
+
+The static drop budget of 2% per rail is split into 1.4% at the top and 0.6%
+inside a partition, because the drops of the two levels add. At the analysis
+voltage of 0.7 V that is 9.8 mV and 4.2 mV. Each macro counts 1.5 mW, so the
+16 macros of a partition draw 24 mW (34 mA) and those of the west column the
+same. These figures rest on the typical-only SRAM views and are estimates.
+
+Clock tree
+----------
+
+The ``clk`` tree starts at the north-east corner, at the far end from the row
+buffers. A trunk runs west along the north strip on M6 and M7, with taps
+balanced to the north edge of each partition and to the middle of the west
+column. The insertion budget is split as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Budget
+   * - Trunk, corner to the farthest tap
+     - 270 ps
+   * - Leaf tree, a partition or the west column
+     - 250 ps
+   * - Spare
+     - 75 ps
+   * - Limit of insertion
+     - 595 ps
+
+Skew is held to 100 ps across all registers, partitions included. A
+partition's tree spans 380 um, so its buffers and gates are SLVT. The tree is
+built with the measured resistance of its layer, because the platform's
+default clock wire (51.4 ohm/um) is four times the resistance of M6
+(11.9 ohm/um) and would make the tree builder insert far too many buffers.
+Macro clock pins hang on the register tree. The kit's SRAM inputs need 50 ps
+of hold (typical view, an estimate), so hold buffers are planned at every
+macro input.
+
+Timing budgets
+--------------
+
+Setup is timed at SS (0.63 V, 100 C) with 5% OCV and 30 ps of setup
+uncertainty, and hold at FF and SS with 8 ps. The cycle left for logic and
+wire is derived from the scan flop ``SDFHx1_ASAP7_75t_R`` at SS, with a 40 ps
+clock slew and a 4 fF load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Term
+     - Within a level
+     - Across levels
+   * - Clock period
+     - 941 ps
+     - 941 ps
+   * - Setup uncertainty
+     - -30 ps
+     - -30 ps
+   * - Clock to output
+     - -105 ps
+     - -105 ps
+   * - Setup
+     - -30 ps
+     - -30 ps
+   * - OCV on the clock paths that are not common (5% of 2 x 250 ps or
+       2 x 400 ps)
+     - -25 ps
+     - -40 ps
+   * - OCV on the data path (5%)
+     - -32 ps
+     - -32 ps
+   * - Left for logic and wire
+     - 719 ps
+     - 704 ps
+
+The longest planned wires are the row bus and the credit return, each about
+1,050 um from the row 7 register to ``u_pair3``, and the column multiplexer
+(380 um), and each is given a whole cycle. With strong RVT repeaters every
+140 um on M6 at SS, a repeated wire costs about 0.48 ps/um, so the row bus
+takes about 500 ps of its 704 ps.
+
+The top's port budgets come from the requirements: 470 ps at the row ports,
+375 ps at the column ports and 2.0 ns at the register port. The partition's
+budgets split the north strip crossing between the levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 30 30
+
+   * - Partition ports
+     - Budget
+     - Outside the partition
+     - Inside the partition
+   * - ``row_data``, ``row_write``, ``cfg_row_mask``, ``cfg_col_limit``,
+       ``reset`` (in)
+     - 700 ps
+     - 105 ps clock to output, 500 ps of wire, 32 ps OCV, so 63 ps spare
+     - 941 - 30 - 700 = 211 ps for a pin buffer, up to 60 um and setup
+   * - ``xp_credit``, ``col_credit_error`` (out)
+     - 700 ps
+     - 500 ps of wire, 30 ps setup, 32 ps OCV, so 138 ps spare
+     - 211 ps for clock to output and a pin buffer
+   * - ``col_data``, ``col_valid`` (out), ``col_credit`` (in)
+     - 375 ps
+     - the top's column port budget, passed through
+     - 536 ps
+
+A north-strip input therefore goes to a register with no logic in front of it.
+The column ports keep the top's 375 ps, and the top's port buffers and the
+10 um to the die edge come out of the partition's spare time.
+
+Paths that rest on the SRAM views are estimates: the row buffer read (218 ps
+after the edge, plus a 10% derate for a typical-only view) into the row bus
+register leaves about 450 ps. The crosspoint read into the column multiplexer
+at R = 1 and 2 (240 ps, 380 um of wire and an 8:1 multiplexer) leaves about
+200 ps. The pick-to-RAM path at R = 1 (380 um to the scheduler, the pick, and
+380 um back to the RAM enable with 55 ps of setup) leaves about 195 ps.
+
+Cell mix and stage margins
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+SLVT cells are limited to 32% of the cells of each level. Synthesis maps to
+RVT, the clock tree is SLVT (about 3% of the cells) and timing repair may use
+SLVT on the row bus, the credit return and the column multiplexer.
+
+Each stage of the flow keeps a setup margin for the change that the later
+stages bring. The first values below are estimates, and they are set again
+from the drift measured on the first full run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Stage
+     - Margin
+     - Reason
+   * - Placement
+     - 120 ps
+     - ideal clocks, so the skew of up to 100 ps and the detours of routing
+       are still to come
+   * - Clock tree
+     - 40 ps
+     - routing detours and coupling, about 5% of the longest path
+   * - Routing
+     - 25 ps
+     - difference between estimated and extracted RC, up to 10% of the wire
+       delay of the longest path
+
+The layer RC values of the flow are fitted to extraction. The estimated and
+extracted delays of the 200 worst top-level nets must agree within 10%, and
+the fit is repeated whenever the layer use of the top changes.
+
+Protocol models
+---------------
+
+The credit protocol and the crosspoint pipeline were model-checked in Murphi
+before the RTL was written. ``model/murphi/run.sh`` builds and runs them with
+the Rumur checker, and ``make model`` runs it outside CI, with its output under
+``build/model/murphi``. Each configuration
+must finish within five minutes.
+
+Credit protocol
+~~~~~~~~~~~~~~~
+
+``credit_protocol.m`` models the upstream partner, the row buffer, the input
+scheduler, the row bus, the crosspoints, the output scheduler and the column
+partner as processes that exchange flits and credits. Every message can be
+delayed, and a message that its receiver doesn't expect is an error: a flit
+for a full queue or crosspoint, a flit that overruns the column partner, a
+legal credit at a count of zero, or a row credit for a queue whose slots are
+all free. Limits can be written at any time to any value in their range, and a
+bad column credit can arrive at a count of zero, alone or with a grant. The
+model checks that every slot is owned exactly once, that every flit arrives
+once and in order for its row and column, that every bad credit is counted
+once, and that the tile can always drain.
+
+Crosspoint pipeline
+~~~~~~~~~~~~~~~~~~~
+
+``crosspoint_pipeline.m`` steps one crosspoint cycle by cycle through the rules
+under Crosspoint queue, at R = 1, 2 and 3. In each cycle a flit may arrive
+while the crosspoint has credit, and the output scheduler may grant it when it
+is ready. A withheld grant stands for another row winning the column or the
+column running out of credit. The model checks that no flit is lost,
+duplicated or reordered, that read-ahead and the RAM never overflow, that a
+word is never held back twice, that a granted crosspoint always has a flit to
+send, that a crosspoint with flits behind the departing one is ready again at
+once (no bubble at full rate), and that it can always drain.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 14 16
+
+   * - Configuration
+     - Sizes
+     - States
+     - Result
+   * - Credit protocol, rows meeting
+     - 2 rows, 1 column, queues of 2, crosspoints of 2, column room 2, bus 2
+     - 238,680
+     - pass, 11 s
+   * - Credit protocol, columns meeting
+     - 1 row, 2 columns, as above with a bus of 1
+     - 1,493,856
+     - pass, 94 s
+   * - Crosspoint pipeline, R = 1
+     - RAM of 4 words, credit of 8 flits
+     - 63
+     - pass, under 1 s
+   * - Crosspoint pipeline, R = 2
+     - as above
+     - 86
+     - pass, under 1 s
+   * - Crosspoint pipeline, R = 3
+     - as above
+     - 78
+     - pass, under 1 s
+
+No counterexample was found in the rules as written here. To show that the
+models can fail, the rules that the design review rejected, and a few faults
+put into the credit protocol, were run once against them. Every one failed.
+The credit faults were a column credit error that never reaches the top, a row
+credit returned at the write instead of the pick, a limit write that clips the
+in-flight count, and a bad column credit taken at a count of 1. The last one
+shows a limit of the protocol: a bad credit is caught only at a count of zero,
+and at any other count it lets the tile send one flit more than the partner
+has room for. The pipeline traces are kept as bench tests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 48 26
+
+   * - Earlier rule
+     - Sequence that fails
+     - Bench test
+   * - R = 1 read needs room for two flits (review row 1)
+     - f0, f1, f2 arrive in 3 cycles with no grant. f0 bypasses, f1 waits in
+       staging, f2 completes the word {f1, f2}. f0 is granted and leaves, and
+       the word is never read.
+     - ``+test=contention`` at R = 1
+   * - Second flit always waits in the second place (review row 2)
+     - R = 2. f0 and f1 bypass, f2 and f3 fill both places, f4 and f5 follow
+       while f0 and f1 are granted. The read of {f2, f3} takes the port in the
+       cycle in which {f4, f5} must be written, so the write is held back
+       twice and f6 has no place.
+     - ``+test=workload`` and ``+test=contention``, one row streaming into a
+       column stalled for 2 cycles
+   * - Bypass before the returning data (review row 3)
+     - R = 2. f0 and f1 bypass, {f2, f3} is written, f0 and f1 are granted,
+       the read of {f2, f3} starts, f4 arrives in the return cycle and
+       enters read-ahead with f2 and f3, which overflows it and puts f4
+       ahead of them.
+     - ``+test=random``, odd-length bursts with column stalls
+   * - Crosspoint credit of two flits per word plus 2, at R = 1
+     - f0 bypasses and f1 to f4 fill a RAM of 2 words. f0 is granted, f5 and
+       f6 arrive with no further grant, and the word {f5, f6} is written into
+       the full RAM.
+     - ``+test=clamp``, which writes 129 and 255, checks that 128 is stored,
+       and then fills one crosspoint behind a masked column
+
+Decisions
+~~~~~~~~~
+
+Writing the models needed these decisions, which the RTL must follow.
+
+* Readiness for a grant is as given in the table under Crosspoint queue.
+  At R = 1 and 2 a crosspoint whose read-ahead is empty counts as ready when
+  the RAM output will return its head in the next cycle.
+* "Read-ahead is empty" in the read-start rule means empty after this
+  cycle's departure and with the returning data of this cycle included. At
+  R = 1 the second flit of a returning word therefore blocks a new read in
+  the same cycle.
+* A lone flit moves into read-ahead before a new flit can pair with it. A flit
+  that arrives in the same cycle takes the first staging place and does not
+  bypass.
+* A credit and a send on one in-flight count in one cycle are both applied.
+  The credit is judged on the count before the send, so at a count of zero it
+  is dropped and counted, and a pick or grant in the cycle of a credit is
+  judged on the count before the credit.
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A configuration of 2 rows and 2 columns ran past five minutes (over 6.8
+million states) and was cut down to the two configurations above, so rows and
+columns never meet in one run. The credit model takes the choice of the
+schedulers as free, which covers round robin but doesn't prove its fairness,
+and it leaves out the row input register, masks, resets and the timing of the
+credit loops. The pipeline model leaves out the column multiplexer and the
+other crosspoints of the column, which appear only as a withheld grant. Resets
+are covered by the bench runs named in the Design review.
+
+Verification
+------------
+
+The self-checking testbench ``tb/xbar_tile_tb.sv`` is written from the
+Crossbar tile interface by someone other than the RTL's author. Its runs are
+``workload`` (sustained traffic that measures throughput and gives the
+activity for power), ``random``, ``masks_limits``, ``slot_reuse``,
+``full_queue``, ``registers``, ``clamp``, ``reset_core``, ``reset_reg``,
+``reset_both``, ``reset_random_start`` and ``contention``. The Design review
+names the run that covers each failing case of the plan.
+
+Status
+------
+
+The protocol models have been run and pass. No synthesis, floorplan, clock
+tree or routing has been run yet, so every cell count, area, wire delay and
+clock figure on this page is planned, and the figures that rest on the SRAM
+views are estimates.

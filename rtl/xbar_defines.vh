@@ -5,7 +5,7 @@
 
 // Set the read-ahead depth (1 to 3 flits)
 `ifndef XBAR_READ_AHEAD
-`define XBAR_READ_AHEAD 2
+`define XBAR_READ_AHEAD 1
 `endif
 
 `endif

@@ -423,8 +423,8 @@ Throughput and latency
      - 3 cycles (limit 4)
      -
    * - One row to one column at full rate
-     - ``XP_CREDIT_LIMIT`` at least 7
-     - column drained at full rate
+     - ``XP_CREDIT_LIMIT`` at least 8
+     - column drained at full rate, read-ahead depth 1
    * - One column at full rate
      - ``COL_CREDIT_LIMITj`` at least D+4
      - D is the partner's credit delay

@@ -70,17 +70,6 @@ module column_pair #(
         end
     endgenerate
 
-    // Register the masks and limits
-    // They cross the north strip from the register file, so they enter flops at the edge before the schedulers use
-    // them. A new value then takes effect one cycle later, which the register port never shows.
-    reg [15:0] row_mask_stage;
-    reg [13:0] col_limit_stage;
-
-    always @(posedge clk) begin
-        row_mask_stage <= cfg_row_mask;
-        col_limit_stage <= cfg_col_limit;
-    end
-
     // Build each local column
     wire [15:0] slot_freed;
 
@@ -121,8 +110,8 @@ module column_pair #(
                 .head_in_ram     (head_in_ram),
                 .head_flits      (head_flits),
                 .ram_flits       (ram_flits),
-                .row_mask        (row_mask_stage[8*column +: 8]),
-                .credit_limit    (col_limit_stage[7*column +: 7]),
+                .row_mask        (cfg_row_mask[8*column +: 8]),
+                .credit_limit    (cfg_col_limit[7*column +: 7]),
                 .col_credit      (col_credit[column]),
                 .pick            (pick),
                 .grant           (grant),

@@ -33,13 +33,12 @@ module input_scheduler (
             reg  [3:0] pointer;
             reg  [7:0] in_flight;
             reg        nonempty;
-            reg        room;
             wire       credit_taken;
             wire [7:0] in_flight_base;
-            wire [8:0] in_flight_raised;
+            wire [7:0] in_flight_raised;
 
             assign queue_full[queue] = count[4];
-            assign eligible[queue] = nonempty && room && row_mask[queue];
+            assign eligible[queue] = nonempty && (in_flight < xp_limit) && row_mask[queue];
             assign read_pointers[4*queue +: 4] = pointer;
 
             always @(posedge clk) begin
@@ -62,18 +61,19 @@ module input_scheduler (
             assign credit_taken = xp_credit[queue] && (in_flight != 8'd0);
             assign credit_error[queue] = xp_credit[queue] && (in_flight == 8'd0);
             assign in_flight_base = in_flight - {7'd0, credit_taken};
-            assign in_flight_raised = {1'b0, in_flight_base} + 9'd1;
+            assign in_flight_raised = in_flight_base + 8'd1;
 
             always @(posedge clk) begin
                 if (reset)
                     in_flight <= 8'd0;
                 else if (grant[queue])
-                    in_flight <= in_flight_raised[7:0];
+                    in_flight <= in_flight_raised;
                 else
                     in_flight <= in_flight_base;
             end
 
-            // Register both eligibility terms for the next cycle, so that the pick starts from flip-flops
+            // Register the queue state for the next cycle, so that the pick starts from flip-flops
+            // The limit is compared directly, so that a new limit applies to the next pick as a new mask does.
             always @(posedge clk) begin
                 if (reset)
                     nonempty <= 1'b0;
@@ -81,15 +81,6 @@ module input_scheduler (
                     nonempty <= (count[4:1] != 4'd0) || queue_write[queue];
                 else
                     nonempty <= (count != 5'd0) || queue_write[queue];
-            end
-
-            always @(posedge clk) begin
-                if (reset)
-                    room <= 1'b1;
-                else if (grant[queue])
-                    room <= in_flight_raised < {1'b0, xp_limit};
-                else
-                    room <= in_flight_base < xp_limit;
             end
         end
     endgenerate

@@ -11,12 +11,10 @@ module reset_control (
     output wire reg_reset
 );
 
-    localparam [4:0] ENTRY_CYCLES = 5'd24;
-
     wire      core_sync;
     wire      reg_sync;
     wire      entry_done;
-    reg [4:0] entry_count;
+    reg [23:0] entry_shift;
     reg       reset_stage;
     reg       top_stage;
 
@@ -34,13 +32,14 @@ module reset_control (
     );
 
     // Delay reset entry so that the reg_clk half stops acknowledging before any core register clears
-    assign entry_done = (entry_count >= ENTRY_CYCLES);
+    // A shift register of ones, not a counter, so that a power-on reset clears the core from an unknown start.
+    assign entry_done = entry_shift[23];
 
     always @(posedge clk) begin
         if (core_sync)
-            entry_count <= 5'd0;
-        else if (!entry_done)
-            entry_count <= entry_count + 5'd1;
+            entry_shift <= 24'd0;
+        else
+            entry_shift <= {entry_shift[22:0], 1'b1};
     end
 
     // Leave reset in the cycle after the synchronized rst_n rises

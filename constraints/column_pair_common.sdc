@@ -32,9 +32,11 @@ set_input_delay {*}$outside -max $row_bus_input $row_bus
 set_input_delay {*}$outside -min 0 $row_bus
 
 # Time configuration and reset
-set config [get_ports {cfg_row_mask[*] cfg_col_limit[*] reset}]
+set config [get_ports {cfg_row_mask[*] cfg_col_limit[*]}]
 set_input_delay {*}$outside -max $config_input $config
 set_input_delay {*}$outside -min 0 $config
+set_input_delay {*}$outside -max $reset_input [get_ports reset]
+set_input_delay {*}$outside -min 0 [get_ports reset]
 
 # Time the credit return
 set_output_delay {*}$outside -max $credit_output [get_ports {xp_credit[*]}]

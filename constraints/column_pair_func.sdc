@@ -10,9 +10,11 @@ set test_mode_value 0
 set row_bus_input 600
 
 # Set the configuration budget
-# Masks, limits and the reset stage are top registers in the north strip, at most about 650 um from this edge.
-# The top keeps 450 ps, so the output schedulers get the longer share of the cycle.
-set config_input 450
+# Masks and limits come from registers in the north strip, at most about 650 um from this edge, and reach the output
+# schedulers and, at read-ahead depth 1, the RAM address in the same cycle. The top keeps 300 ps for them. The reset
+# only feeds the reset stage at the edge, so the top keeps 450 ps for it.
+set config_input 300
+set reset_input 450
 
 # Set the credit budgets
 # xp_credit leaves a register at the north edge and runs about 1,000 um to the register beside the input schedulers,

@@ -9,6 +9,7 @@ set test_mode_value 1
 set port_budget [expr {0.2 * $clk_period}]
 set row_bus_input $port_budget
 set config_input $port_budget
+set reset_input $port_budget
 set credit_output $port_budget
 set error_output $port_budget
 set column_input $port_budget

@@ -45,6 +45,9 @@ module xbar_tile (
     wire [7:0]    xp_limit;
     wire [55:0]   col_limit;
     wire          request_level;
+    wire          request_write;
+    wire [7:0]    request_address;
+    wire [31:0]   request_write_data;
     wire          access_write;
     wire [7:0]    access_address;
     wire [31:0]   access_write_data;
@@ -166,21 +169,27 @@ module xbar_tile (
         .reg_ack          (reg_ack),
         .reg_rdata        (reg_rdata),
         .request_level    (request_level),
-        .access_write     (access_write),
-        .access_address   (access_address),
-        .access_write_data(access_write_data),
+        .access_write     (request_write),
+        .access_address   (request_address),
+        .access_write_data(request_write_data),
         .acknowledge_level(acknowledge_level),
         .read_hold        (read_hold)
     );
 
     reg_access u_reg_access (
-        .clk              (clk),
-        .reset            (core_reset),
-        .request_level    (request_level),
-        .access_enable    (access_enable),
-        .read_data        (read_data),
-        .acknowledge_level(acknowledge_level),
-        .read_hold        (read_hold)
+        .clk               (clk),
+        .reset             (core_reset),
+        .request_level     (request_level),
+        .request_write     (request_write),
+        .request_address   (request_address),
+        .request_write_data(request_write_data),
+        .access_enable     (access_enable),
+        .access_write      (access_write),
+        .access_address    (access_address),
+        .access_write_data (access_write_data),
+        .read_data         (read_data),
+        .acknowledge_level (acknowledge_level),
+        .read_hold         (read_hold)
     );
 
     reg_file u_reg_file (

@@ -11,6 +11,11 @@ gds = "build/column_pair/final/column_pair.gds"
 name = "fakeram7_64x256"
 model = ["model/sram/fakeram7_64x256.v"]
 
+# The partition is tested where it stands in the tile, beside the row buffers.
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["model/sram/fakeregfile_128x64.v"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/column_pair_func.sdc"]

@@ -1,0 +1,113 @@
+# Crossbar tile build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+BUILD_ROOT ?= build
+THREADS ?= 8
+LEVELS := column_pair xbar_tile
+STAGES := floorplan place cts groute droute final
+
+include tools/tools.mk
+
+B := $(BUILD_ROOT)
+HASH := scripts/input_hash.sh
+RTL := $(sort $(wildcard rtl/*.v rtl/*.vh))
+FORCE:
+
+.PHONY: all ci test sim read-ahead model signoff views handoff clean \
+	$(foreach level,$(LEVELS),$(level) $(addprefix $(level)-,synth $(STAGES)))
+
+all: xbar_tile
+
+# Rules of one level
+# Each stage reads the database of the stage before it and is redone only when the content of its inputs changes.
+STAGE_COMMON = flow/scripts/load.tcl flow/config/$(1).tcl $(B)/$(1)/tech/tech.tcl $(B)/$(1)/tech/rc.tcl \
+	$(wildcard constraints/$(1)_*.sdc) $(wildcard tools/pnr/*.tcl)
+
+# $(call STAGE_RULE,LEVEL,DATABASE,PREVIOUS,SCRIPT,MORE INPUTS)
+define STAGE_RULE
+$(B)/$(1)/stamps/$(2).sum: $(3) FORCE
+	$(HASH) $$@ $(3) flow/scripts/$(4).tcl $(5) $(call STAGE_COMMON,$(1))
+$(B)/$(1)/$(2).odb: $(B)/$(1)/stamps/$(2).sum
+	$$(call PNR,$(1),flow/scripts/$(4).tcl)
+endef
+
+define LEVEL_RULES
+$(B)/$(1)/stamps/tech.sum: FORCE
+	$(HASH) $$@ flow/tech/make_tech.tcl FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) \
+		$(if $(filter xbar_tile,$(1)),$(wildcard $(B)/column_pair/views/column_pair.lef))
+$(B)/$(1)/tech/tech.tcl: $(B)/$(1)/stamps/tech.sum
+	tclsh flow/tech/make_tech.tcl $(1) $(B)/$(1)/tech
+
+$(B)/$(1)/stamps/synth.sum: $(B)/$(1)/tech/tech.tcl FORCE
+	$(HASH) $$@ $(RTL) tools/synth.tcl $(B)/$(1)/tech/tech.tcl $(wildcard constraints/$(1)_*.sdc) DEFINES=$(SYNTH_DEFINES)
+$(B)/$(1)/synth/$(1).v: $(B)/$(1)/stamps/synth.sum
+	$$(call SYNTH,$(1),$(SYNTH_DEFINES))
+
+$(call STAGE_RULE,$(1),1_floorplan,$(B)/$(1)/synth/$(1).v,floorplan,flow/scripts/scan_swap.tcl)
+$(call STAGE_RULE,$(1),2_pdn,$(B)/$(1)/1_floorplan.odb,pdn,)
+$(call STAGE_RULE,$(1),3_place,$(B)/$(1)/2_pdn.odb,place,flow/scripts/scan_stitch.tcl)
+$(call STAGE_RULE,$(1),4_cts,$(B)/$(1)/3_place.odb,cts,)
+$(call STAGE_RULE,$(1),5_groute,$(B)/$(1)/4_cts.odb,groute,)
+$(call STAGE_RULE,$(1),6_droute,$(B)/$(1)/5_groute.odb,droute,)
+$(call STAGE_RULE,$(1),7_eco,$(B)/$(1)/6_droute.odb,eco,)
+$(call STAGE_RULE,$(1),8_finish,$(B)/$(1)/7_eco.odb,finish,)
+
+$(1)-synth: $(B)/$(1)/synth/$(1).v
+$(1)-floorplan: $(B)/$(1)/2_pdn.odb
+$(1)-place: $(B)/$(1)/3_place.odb
+$(1)-cts: $(B)/$(1)/4_cts.odb
+$(1)-groute: $(B)/$(1)/5_groute.odb
+$(1)-droute: $(B)/$(1)/6_droute.odb
+$(1)-final: $(B)/$(1)/8_finish.odb
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call LEVEL_RULES,$(level))))
+
+# Partition views, one corner a session
+$(B)/column_pair/views/column_pair.lef: $(B)/column_pair/8_finish.odb flow/scripts/views.tcl constraints/column_pair_views.sdc
+	for corner in slow fast typical; do \
+		CORNER=$$corner $(call PNR,column_pair,flow/scripts/views.tcl); \
+	done
+
+column_pair: $(B)/column_pair/views/column_pair.lef
+xbar_tile: column_pair $(B)/xbar_tile/8_finish.odb
+views handoff: xbar_tile
+
+# Simulation
+sim:
+	bash tb/run_bench.sh
+
+read-ahead:
+	bash tb/run_read_ahead.sh
+
+model:
+	bash model/murphi/run.sh
+
+# Sign-off of both levels, partition first
+signoff: xbar_tile
+	signoff run signoff/column_pair.toml
+	signoff run signoff/xbar_tile.toml
+
+# Checks on a placed level
+check-placed-%: $(B)/%/3_place.odb
+	STAGE=3_place $(call PNR,$*,scripts/check_placed.tcl)
+
+check-floorplan-%: $(B)/%/3_place.odb
+	DB=$(B)/$*/3_place.odb $(call PNR,$*,scripts/check_floorplan.tcl)
+
+$(B)/%/netlists/3_place.v: $(B)/%/3_place.odb scripts/write_netlist.tcl
+	STAGE=3_place $(call PNR,$*,scripts/write_netlist.tcl)
+
+place-equiv-%: $(B)/%/netlists/3_place.v
+	$(call EQUIV,$*,$(B)/$*/netlists/3_place.v,$(SYNTH_DEFINES))
+
+# Continuous integration
+ci test:
+	bash scripts/ci.sh
+
+clean:
+	rm -rf $(B)/column_pair $(B)/xbar_tile

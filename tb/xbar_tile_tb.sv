@@ -8,6 +8,7 @@ module xbar_tile_tb;
 
   localparam real REG_CLK_PERIOD_NS = 5.0;
   localparam int LATENCY_LIMIT = 12;
+  localparam int ZERO_LOAD_LATENCY = 8;
   localparam int SLOT_REUSE_LIMIT = 4;
   localparam int ACK_EDGE_LIMIT = 6;
 
@@ -304,8 +305,9 @@ module xbar_tile_tb;
     int row;
 
     // Check the reset window
+    // Check from the first cycle after rst_n falls in test_mode, because the pin resets the core at the next edge.
     if (!links_up) begin
-      if (core_reset_seen && cycle >= core_fall_cycle + (test_mode ? 2 : 33)) begin
+      if (core_reset_seen && cycle >= core_fall_cycle + (test_mode ? 1 : 33)) begin
         if (col_valid !== 8'h00)
           model.error($sformatf("col_valid = 0x%02h while the core is in reset", col_valid));
         if (row_credit_valid !== 8'h00)
@@ -334,6 +336,9 @@ module xbar_tile_tb;
         last_event_cycle = cycle;
         if (measure_latency && model.last_latency > latency_max)
           latency_max = model.last_latency;
+        if (measure_latency && model.last_latency != ZERO_LOAD_LATENCY)
+          model.error($sformatf("column %0d: a flit of row %0d took %0d cycles through an empty tile, %0d expected",
+                                column, row, model.last_latency, ZERO_LOAD_LATENCY));
         if (arm_flit[column] && first_flit_cycle[column] < 0)
           first_flit_cycle[column] = cycle;
       end
@@ -496,7 +501,8 @@ module xbar_tile_tb;
       model.error("reg_ack is unknown");
 
     // Register domain reset
-    if (reg_reset_edges >= 3) begin
+    // The pin resets the register half at the first reg_clk edge in test_mode.
+    if (reg_reset_edges >= (test_mode ? 1 : 3)) begin
       if (ack)
         model.error($sformatf("reg_ack high %0d reg_clk edges into a register domain reset", reg_reset_edges));
     end else if (reg_reset_edges == 0 || reg_rst_n) begin
@@ -729,6 +735,13 @@ module xbar_tile_tb;
       row_overrun[row] = 0;
     end
   endtask
+
+  function automatic bit rows_busy();
+    for (int row = 0; row < ROWS; row++)
+      if (row_mode[row] != ROW_IDLE && row_budget[row] > 0)
+        return 1;
+    return 0;
+  endfunction
 
   task automatic wait_cycles(int count);
     repeat (count) @(posedge clk);
@@ -1165,6 +1178,7 @@ module xbar_tile_tb;
   endtask
 
   task automatic run_full_queue();
+    longint drops[ROWS];
 
     // Fill one masked queue and overrun it
     $display("full_queue: row 2 queue 3 filled with 16 flits, 3 more dropped");
@@ -1209,6 +1223,30 @@ module xbar_tile_tb;
     check_counters("row 6 full");
     register_write(ADDR_ROW_MASK + 6, 8'hFF);
     drain("row 6 released");
+
+    // Overrun one queue of every row
+    $display("full_queue: queue (i, i + 3) of every row i filled, one more flit each");
+    for (int row = 0; row < ROWS; row++)
+      register_write(ADDR_ROW_MASK + row, ~(8'h01 << ((row + 3) % 8)));
+    for (int row = 0; row < ROWS; row++)
+      row_send(row, (row + 3) % 8, 16);
+    wait_settled("one queue of every row full");
+    for (int row = 0; row < ROWS; row++) begin
+      drops[row] = model.dropped_total[row];
+      row_send(row, (row + 3) % 8, 1);
+      row_overrun[row] = 1;
+    end
+    wait_cycles(2);
+    for (int row = 0; row < ROWS; row++)
+      row_overrun[row] = 0;
+    wait_settled("every row overrun");
+    check_counters("one drop on every row");
+    for (int row = 0; row < ROWS; row++) begin
+      if (model.dropped_total[row] - drops[row] != 1)
+        model.error($sformatf("model expected one drop on row %0d, counted %0d", row, model.dropped_total[row] - drops[row]));
+      register_write(ADDR_ROW_MASK + row, 8'hFF);
+    end
+    drain("every row released");
   endtask
 
   task automatic run_registers();
@@ -1579,6 +1617,36 @@ module xbar_tile_tb;
     restore_configuration();
   endtask
 
+  // Shares of rows j and j - 1 on every column j over a window
+  task automatic check_fair_shares(int length, bit full_rate, string text);
+    longint start_columns[COLUMNS];
+    longint start_own[COLUMNS];
+    longint start_left[COLUMNS];
+    longint flits;
+    longint own;
+    longint left;
+    for (int column = 0; column < COLUMNS; column++) begin
+      start_columns[column] = column_flits[column];
+      start_own[column] = model.delivered[column][column];
+      start_left[column] = model.delivered[(column + 7) % 8][column];
+    end
+    wait_cycles(length);
+    for (int column = 0; column < COLUMNS; column++) begin
+      flits = column_flits[column] - start_columns[column];
+      own = model.delivered[column][column] - start_own[column];
+      left = model.delivered[(column + 7) % 8][column] - start_left[column];
+      $display("contention: %s, column %0d sent %0d flits in %0d cycles, row %0d %0d, row %0d %0d",
+               text, column, flits, length, column, own, (column + 7) % 8, left);
+      if (full_rate && flits != length)
+        model.error($sformatf("%s: column %0d sent %0d flits in %0d cycles with two rows backlogged", text, column, flits, length));
+      if (flits < length / 8)
+        model.error($sformatf("%s: column %0d sent only %0d flits in %0d cycles", text, column, flits, length));
+      if (own - left > 1 || left - own > 1)
+        model.error($sformatf("%s: column %0d gave rows %0d and %0d %0d and %0d of %0d flits, a difference of at most 1 expected",
+                              text, column, column, (column + 7) % 8, own, left, flits));
+    end
+  endtask
+
   task automatic run_contention();
     longint start_flits;
     longint start_rows[ROWS];
@@ -1621,6 +1689,29 @@ module xbar_tile_tb;
       if (model.delivered[row][2] - start_rows[row] < 49 || model.delivered[row][2] - start_rows[row] > 51)
         model.error($sformatf("row %0d got %0d of 400 flits on column 2", row, model.delivered[row][2] - start_rows[row]));
     drain("eight rows");
+
+    // Two backlogged rows on every column
+    // Release column j with 96 flits of row j - 1 and about 80 of row j waiting, because both crosspoints must
+    // stay eligible through both windows. Each row then gets half of a window within one flit.
+    $display("contention: rows j and j - 1 backlogged on every column j");
+    columns_mode(COLUMN_HOLD, 0);
+    for (int row = 0; row < ROWS; row++)
+      row_send(row, row, 96);
+    while (rows_busy())
+      @(posedge clk);
+    for (int row = 0; row < ROWS; row++)
+      row_send(row, (row + 1) % 8, 96);
+    wait_settled("two rows backlogged");
+    columns_mode(COLUMN_PROMPT, 100);
+    wait_cycles(8);
+    check_fair_shares(64, 1, "full rate");
+
+    // Credits at a quarter of the rate leave idle cycles between grants
+    columns_mode(COLUMN_RANDOM, 25);
+    column_stall_percent = 0;
+    wait_cycles(20);
+    check_fair_shares(160, 0, "slow credits");
+    drain("two rows on every column");
 
     // Backlog in the crosspoint RAM, released at both read phases
     for (int stall = 30; stall < 32; stall++) begin
@@ -1756,7 +1847,8 @@ module xbar_tile_tb;
     check_entry_rate = 0;
     register_write(ADDR_COL_CREDIT_LIMIT + 4, 50);
     rows_permutation(6);
-    wait_cycles(40);
+    wait_cycles(16);
+    check_full_rate(32, "test_mode traffic before the core reset");
     core_reset(0);
     wait_links_up();
     check_configuration("test_mode core reset");
@@ -1766,6 +1858,18 @@ module xbar_tile_tb;
     wait_cycles(reg_reset_cycles + 2);
     register_finish();
     register_check(ADDR_COL_CREDIT_LIMIT + 4, "test_mode register reset");
+
+    // Hold a request through a register reset in test_mode
+    $display("reset_core: request held through a register reset in test_mode");
+    reg_keep_request = 1;
+    register_start(1, ADDR_COL_CREDIT_LIMIT + 4, 44);
+    while (!reg_command_raised)
+      @(posedge clk);
+    reg_reset(0);
+    wait_cycles(reg_reset_cycles + 2);
+    register_finish();
+    reg_keep_request = 0;
+    register_check(ADDR_COL_CREDIT_LIMIT + 4, "request held through a test_mode register reset");
     register_write(ADDR_COL_CREDIT_LIMIT + 4, COL_LIMIT_RESET);
     drain("test_mode");
     test_mode = 1'b0;

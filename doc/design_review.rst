@@ -5,14 +5,18 @@ The plan of the tile was reviewed against the requirements before design work
 started. Each row below is a case that the plan failed, with the fix now in
 the plan or the reason for none, and the test or run that covers it. Rows 1 to
 9 come from that review. Rows 10 to 12 come from a second review of the reset
-and credit changes that the interface needed.
+and credit changes that the interface needed. Rows 13 to 16 were found by the
+testbench and row 17 by the first layout of the top, and each is fixed.
 
 Bench runs are runs of the top-level testbench ``tb/xbar_tile_tb.sv`` with the
 plusarg given. Runs built at R = 1, 2 and 3 use the read-ahead depth as a
-define. The two Murphi models are the credit protocol model and the
-crosspoint pipeline model (Crossbar tile plan, Protocol models). Both pass,
-and the rejected rules of rows 1 to 3 fail in the pipeline model with the
-traces that the plan lists.
+define. The tile is built at R = 1, and all twelve bench runs pass there.
+``workload``, ``contention``, ``random`` and ``slot_reuse`` also pass at R = 2
+and 3. The two Murphi models are the credit protocol model and the crosspoint
+pipeline model (Crossbar tile plan, Protocol models). Both pass, and the
+rejected rules of rows 1 to 3 fail in the pipeline model with the traces that
+the plan lists. Physical runs named below as still to come have not been
+recorded yet.
 
 .. list-table::
    :header-rows: 1
@@ -31,8 +35,8 @@ traces that the plan lists.
      - At R = 1 the read starts when the output scheduler grants a crosspoint
        whose read-ahead is empty and whose head is in the RAM. The first flit
        goes to the column multiplexer and the second into read-ahead.
-     - pipeline model at R = 1, 2, 3. ``+test=contention`` built at R = 1, 2
-       and 3.
+     - pipeline model at R = 1, 2, 3. ``+test=contention``,
+       ``+test=workload`` and ``+test=random`` built at R = 1, 2 and 3.
    * - 2
      - With a RAM backlog and one row streaming, a read takes the port in the
        cycle in which f0 and f1 complete a word. The write moves one cycle
@@ -41,8 +45,9 @@ traces that the plan lists.
      - The second flit of a word is written straight from the entry register.
        It waits in the second place only when a read takes the port, and the
        word is written in the next cycle.
-     - pipeline model. ``+test=workload`` and ``+test=contention``, which
-       stream one row into a stalled column at both read phases.
+     - pipeline model. ``+test=workload``, and ``+test=contention``, which
+       streams row 3 into column 5 after column stalls of 30 and 31 cycles,
+       one for each read phase.
    * - 3
      - At R = 2 a read of {a, b} is in flight when flit c finds the RAM empty.
        c enters read-ahead on the same edge as a and b, so a flit is lost or
@@ -61,8 +66,9 @@ traces that the plan lists.
      - The core reset reaches every flip-flop through the same number of
        stages. An in-flight count never falls below zero, and a credit at zero
        is dropped and counted.
-     - credit protocol model. ``+test=reset_core`` at every offset against a
-       grant, with ``CREDIT_ERRORS`` staying 0.
+     - credit protocol model. ``+test=reset_core``, a core reset at 48
+       successive cycle offsets in full traffic, with ``CREDIT_ERRORS`` and
+       every counter checked against the reference model.
    * - 5
      - A counter read is acknowledged while ``reg_req`` is high. A core reset
        alone clears the core half, which sees the request again and returns 0,
@@ -72,8 +78,9 @@ traces that the plan lists.
        ``reg_req`` falls. The ``reg_clk`` half sees the core reset and
        forwards nothing during it. An access not yet acknowledged is
        performed once after the reset.
-     - ``+test=reset_core`` and ``+test=reset_reg`` in each cycle of a read
-       and of a write.
+     - ``+test=reset_core``, ``+test=reset_reg`` and ``+test=reset_both``,
+       each reset in each of 48 cycles after ``reg_req`` rises, for reads and
+       writes.
    * - 6
      - With a 360 ps trunk and 190 ps leaves, a partition's far registers
        arrive at 584 to 617 ps and the west column's row 7 registers at about
@@ -82,7 +89,7 @@ traces that the plan lists.
      - Trunk 270 ps on M6 and M7, leaf trees 250 ps, 75 ps spare. SLVT clock
        cells, the measured layer resistance, and a tap at the middle of the
        west column.
-     - first clock tree of both levels and flat timing, not yet run.
+     - first clock tree of both levels and flat timing, still to come.
    * - 7
      - A crosspoint limit field can hold 200, which lets 200 flits go toward
        a crosspoint whose RAM holds 128.
@@ -99,16 +106,18 @@ traces that the plan lists.
      - The plan uses 720 ps and 1,050 um, routes the row bus and credit
        return on M6 and M7 with repeaters, and puts any extra stage on the
        row bus only.
-     - placed timing of the first synthesized top at SS, and the routed top,
-       not yet run.
+     - first synthesis at SS met setup with its wire estimate at both levels
+       (+2 ps in the partition, +8 ps at the top). Placed and routed timing
+       of the top still to come.
    * - 9
      - A partition with 4,900 um2 of cells gives 50.9% utilization, but its
        9,500 scan flops alone take about 3,500 um2.
      - minor
      - About 6,000 um2 of cells, a partition about 156 um wide and a west
        column about 108 um wide, sized again from the first synthesis.
-     - first synthesis area of ``column_pair`` and the floorplan check, not
-       yet run.
+     - first synthesis of ``column_pair``, 21,911 cells and 7,891
+       flip-flops at R = 1. The floorplan check on a recorded placement still
+       to come.
    * - 10
      - A partner that leaves reset before the tile sends row flits in the
        first cycles after ``rst_n`` rises. The tile is still in reset and
@@ -117,8 +126,8 @@ traces that the plan lists.
      - The interface fixes the 8th rising ``clk`` edge after ``rst_n`` rises
        as the first at which ``row_valid`` and ``col_credit`` may be high.
        The core leaves reset by the 7th.
-     - ``+test=reset_core`` and ``+test=reset_both`` send a flit exactly at
-       the 8th edge.
+     - ``+test=reset_core`` and ``+test=reset_both`` raise ``row_valid`` and
+       ``col_credit`` from the 8th edge on.
    * - 11
      - A register write is acknowledged while the core is already in reset,
        and the reset then clears the register, so an acknowledged write is
@@ -127,8 +136,8 @@ traces that the plan lists.
      - The core enters reset 24 cycles after the synchronized ``rst_n``
        falls. The ``reg_clk`` half learns of the reset first and stops
        acknowledging. ``rst_n`` lasts at least 64 ``clk`` cycles.
-     - ``+test=reset_core`` with a write in each cycle around the fall of
-       ``rst_n``.
+     - ``+test=reset_core`` with a write pending in each of 48 cycles before
+       the fall of ``rst_n``.
    * - 12
      - A ``col_credit`` pulse at a zero count is dropped inside the partition,
        which has no way to report it, so ``CREDIT_ERRORS`` misses it.
@@ -138,3 +147,58 @@ traces that the plan lists.
        ``CREDIT_ERRORS``.
      - credit protocol model. ``+test=registers`` pulses ``col_credit`` at
        zero on all eight columns in one cycle.
+   * - 13
+     - ``XP_CREDIT_LIMIT`` is raised while a queue waits at the old limit.
+       The input scheduler kept a registered "room" flag computed from the
+       old limit, so the first pick came one cycle later than the interface
+       allows.
+     - minor
+     - The input scheduler compares its in-flight count with the limit
+       register directly, so a new limit applies to the next pick, as a new
+       mask does.
+     - ``+test=masks_limits``, which checks the first row credit after the
+       limit rises, and writes each mask and limit at one clock phase during
+       a full-rate stream.
+   * - 14
+     - ``COL_MASKj`` or ``COL_CREDIT_LIMITj`` is written during traffic. The
+       partition staged both in flops at its edge, so the output scheduler
+       used the old value for one more grant.
+     - minor
+     - The partition takes masks and limits straight from its ports again.
+       They keep 300 ps of the cycle at the top, and the output schedulers
+       use them in the cycle of the grant.
+     - ``+test=masks_limits``, which checks the first flit after a column
+       mask bit is set or a column limit rises.
+   * - 15
+     - A four-state power-on leaves the 5-bit reset entry counter unknown.
+       An unknown count never reaches 24, so the core never enters reset and
+       its control outputs stay unknown.
+     - serious
+     - The entry delay is a 24-bit shift register that fills with ones while
+       the synchronized ``rst_n`` is low, which is full after 24 cycles from
+       any start state.
+     - the four-state reset simulation, and ``+test=reset_random_start``
+       from a random start state.
+   * - 16
+     - One row streams to one column with ``XP_CREDIT_LIMIT`` 7, the value
+       that the interface gave for full rate. At R = 1 the stream passes
+       through the crosspoint RAM, which adds a cycle to the credit loop, so
+       the column idles about one cycle in eight.
+     - minor
+     - The interface and the plan give 8 as the least limit for full rate at
+       R = 1. No RTL change.
+     - ``+test=slot_reuse``, row 3 to column 6 at 8, 200 flits in 200
+       cycles, at R = 1, 2 and 3.
+   * - 17
+     - The first top layout missed the 941 ps bound on the register port's
+       ``reg_clk`` to ``clk`` paths, by up to 300 ps. They ran from the
+       ``reg_clk`` request flops through the register file's read
+       multiplexer and write fan-out.
+     - serious
+     - The ``clk`` half captures the request into ``clk`` flops beside the
+       port in the first cycle in which it sees the synchronized request,
+       and performs the access in the next cycle. ``reg_ack`` still rises
+       within 6 ``reg_clk`` edges.
+     - ``+test=registers`` and the ``reg_ack`` check of every run (at most 3
+       edges measured). Timing of the crossing in the next top layout still
+       to come.

@@ -41,8 +41,9 @@ the hand-off views contain them.
    );
 
 The read-ahead depth of the crosspoints is fixed when the tile is built
-(define ``XBAR_READ_AHEAD``, 1 to 3, planned 2). It changes area only, not the
-behaviour at the ports.
+(define ``XBAR_READ_AHEAD``, 1 to 3). The tile is built at 1, the depth that
+fits the planned partition size. The depth changes area and the crosspoint
+credit needed by a single stream, not the behaviour at the ports.
 
 Pins and edges
 --------------
@@ -99,7 +100,7 @@ At power-up, follow these steps.
 1. Start both clocks.
 2. Hold ``rst_n`` low for at least 64 ``clk`` cycles and 4 ``reg_clk``
    periods, and ``reg_rst_n`` low for at least 4 ``reg_clk`` periods. Their
-   order is free.
+   order is free, and they clear the tile from any power-on state.
 3. Keep ``row_valid`` and ``col_credit`` low until the 8th rising ``clk`` edge
    after ``rst_n`` rises. The tile samples them from that edge on.
 4. Give each upstream row partner 16 credits for each of the 8 queues of its
@@ -139,9 +140,11 @@ Register port
 The register port is a four-phase handshake on ``reg_clk``. Hold
 ``reg_addr``, ``reg_write`` and ``reg_wdata`` stable while ``reg_req`` is
 high, wait for ``reg_ack``, take ``reg_rdata`` for a read, and lower
-``reg_req``. Raise it again only after ``reg_ack`` has fallen. An access takes
-about 4 ``reg_clk`` cycles to be acknowledged, and at most 6. Unmapped
-addresses read 0. Counters wrap at 32 bits, and you clear one by writing 0.
+``reg_req``. Raise it again only after ``reg_ack`` has fallen. ``reg_ack``
+rises 3 or 4 ``reg_clk`` edges after your request is sampled, and up to 6 when
+you raise the request within 3 edges of the last ``reg_ack`` falling. A new
+mask or limit is in effect when ``reg_ack`` rises. Unmapped addresses read 0.
+Counters wrap at 32 bits, and you clear one by writing 0.
 
 Scan
 ----
@@ -197,16 +200,22 @@ and the kit come from the machine and nothing is taken from an earlier build.
 Known limits
 ------------
 
-* The tile is not signed off. No synthesis or layout has been run yet, and the
-  cell counts, areas and clock figures in the plan are planned values.
+* The tile is not signed off. Both levels have been synthesized once, and the
+  testbench passes on the RTL at every read-ahead depth. No layout has been
+  recorded as a run yet, so the areas, wire delays and clock figures in the
+  plan are planned values.
+* With ``XP_CREDIT_LIMIT`` below 8, a single row streaming to a single column
+  can't reach full rate, because at read-ahead depth 1 its flits pass through
+  the crosspoint RAM.
 * The kit's SRAM views are typical only (0.7 V, 25 C). Every timing and power
   figure that rests on them is an estimate, and sign-off times those macros
   with an extra derate of 10%.
 * A bad column credit is detected only when its column has no flit in flight.
 * Crosspoint credit errors can't be caused from the ports, so in a correct
   system ``CREDIT_ERRORS`` counts only dropped column credits.
-* At a read-ahead depth of 3, the 12 scan chains of a partition are full (about
-  1,000 flip-flops each).
+* At the built read-ahead depth of 1, the 12 scan chains of a partition hold
+  about 660 flip-flops each. At a depth of 3 they would be full (about 1,000
+  each).
 * The static drop budget of the tile is 1.4% at the top and 0.6% in a
   partition, each macro counted at 1.5 mW. Your grid must feed the M9 bump
   array of the tile so that the chip's own drop stays within its share.

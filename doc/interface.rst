@@ -202,10 +202,12 @@ outputs read 0 in the RTL until the chains are stitched after placement.
 Ports of the partition
 ----------------------
 
-Every port of ``column_pair`` is synchronous to ``clk``. The ports that cross
-the north strip get most of the cycle outside the partition, because the row
-bus and the credit return run up to 1,050 um at the top. The column ports keep
-the budgets of the top's column ports, because they connect straight to them.
+Every port of ``column_pair`` is synchronous to ``clk``. The row bus and the
+credit return get most of the cycle outside the partition, because they run up
+to 1,050 um at the top. The masks and limits get less, because they feed the
+output schedulers in the same cycle. The column ports keep the top's 375 ps
+beyond the die edge plus about 25 ps for the 10 um to it. The Crossbar tile
+plan derives each budget under Timing budgets.
 
 .. list-table::
    :header-rows: 1
@@ -227,98 +229,102 @@ the budgets of the top's column ports, because they connect straight to them.
      - in
      - 1
      - north
-     - 700 ps
+     - 450 ps
      - synchronous, active high, already synchronized at the top
    * - ``row_data``
      - in
      - 1024
      - north
-     - 700 ps
+     - 600 ps
      - all eight rows, row i on bits 128i+127:128i
    * - ``row_write``
      - in
      - 16
      - north
-     - 700 ps
+     - 600 ps
      - bit 2i+c: the flit of row i goes to local column c in this cycle
    * - ``cfg_row_mask``
      - in
      - 16
      - north
-     - 700 ps
+     - 300 ps
      - bit 8c+i: local column c may take from row i
    * - ``cfg_col_limit``
      - in
      - 14
      - north
-     - 700 ps
+     - 300 ps
      - bits 7c+6:7c: credit limit of local column c, 1 to 64
    * - ``xp_credit``
      - out
      - 16
      - north
-     - 700 ps
+     - 600 ps
      - bit 2i+c: one slot of crosspoint (i, c) is freed, registered output
    * - ``col_credit_error``
      - out
      - 2
      - north
-     - 700 ps
+     - 450 ps
      - bit c: a ``col_credit`` pulse of local column c was dropped at zero,
        registered output
    * - ``col_data``
      - out
      - 256
      - south
-     - 375 ps
+     - 400 ps
      - local column c on bits 128c+127:128c, registered output
    * - ``col_valid``
      - out
      - 2
      - south
-     - 375 ps
+     - 400 ps
      - bit c: a flit is on local column c, registered output
    * - ``col_credit``
      - in
      - 2
      - south
-     - 375 ps
+     - 400 ps
      - bit c: one flit of downstream space of local column c is returned
    * - ``scan_en``
      - in
      - 1
      - north
-     - 2.0 ns (shift)
+     - 20% of period
      - shift enable
    * - ``test_mode``
      - in
      - 1
      - north
-     - static
+     - 20% of period
      - bypasses the internal reset register
    * - ``scan_in``
      - in
      - 12
      - north
-     - 2.0 ns (shift)
+     - 20% of period
      - chain inputs
    * - ``scan_out``
      - out
      - 12
      - north
-     - 2.0 ns (shift)
+     - 20% of period
      - chain outputs, 0 in the RTL until the chains are stitched
 
-A north-strip input budget of 700 ps leaves the partition about 210 ps from
-its pin to the first register, so every north-strip input goes to a register
-with no logic in front of it. The top drives the partition ports as follows.
+Scan and test ports get 20% of the period, which is 188 ps in func and 2.0 ns
+in shift and capture. ``row_data``, ``row_write`` and ``reset`` enter a
+register at the partition edge. ``cfg_row_mask`` and ``cfg_col_limit`` go
+straight to the output schedulers with no stage at the edge. The top drives
+the partition ports as follows.
 
 * ``row_write`` bit 2i+c is high when the row bus carries a flit of row i for
   column 2K+c.
 * ``cfg_row_mask`` bits 8c+7:8c carry ``COL_MASK`` of column 2K+c, and
   ``cfg_col_limit`` bits 7c+6:7c carry ``COL_CREDIT_LIMIT`` of column 2K+c,
   already clamped to 1 to 64. The partition's behaviour for a limit of 0 is
-  not specified, because the top never drives it.
+  not specified, because the top never drives it. The output scheduler uses
+  the values on these ports in the cycle of its grant, so a change applies to
+  the grant of the same cycle.
 * ``reset`` is high for the cycles of the core reset. The partition adds one
   register, so its flip-flops leave reset in the same cycle as the top's. In
   test_mode that register is bypassed.
@@ -396,9 +402,9 @@ in the same way. Crosspoint i is eligible when it holds a flit, bit i of
 ``COL_CREDIT_LIMITj``. A queue or crosspoint that stays eligible is served
 within 8 cycles.
 
-A crosspoint holds 128 flits in its RAM, 2 in its write staging and up to 3 in
-read-ahead. ``XP_CREDIT_LIMIT`` can't exceed 128, so a crosspoint never
-overflows.
+A crosspoint holds 128 flits in its RAM, 2 in its write staging and R in
+read-ahead, where R is the read-ahead depth (1 as built, up to 3).
+``XP_CREDIT_LIMIT`` can't exceed 128, so a crosspoint never overflows.
 
 Throughput and latency
 ----------------------
@@ -513,11 +519,16 @@ and you hold them stable while ``reg_req`` is high. The tile raises
 until ``reg_req`` falls. ``reg_ack`` falls after ``reg_req`` falls, and you
 raise ``reg_req`` again only while ``reg_ack`` is low.
 
-The request crosses to ``clk`` through a two-flop synchronizer, the core
-performs the access in one ``clk`` cycle, and the acknowledge crosses back
-through another. With both clocks at their func periods and the core out of
-reset, ``reg_ack`` rises at most 6 ``reg_clk`` edges after the edge that
-samples ``reg_req`` high. The table shows a read with typical delays.
+The request crosses to ``clk`` through a two-flop synchronizer. In the first
+``clk`` cycle in which the core sees it, the core captures the address, write
+flag and write data into ``clk`` flops. It performs the access in the next
+cycle and then raises its acknowledge level, which crosses back through
+another synchronizer. With both clocks at their func periods and the core out
+of reset, ``reg_ack`` rises at the 3rd or 4th ``reg_clk`` edge after the edge
+that samples ``reg_req`` high, when the previous ``reg_ack`` fell at least 3
+edges before that sample. A request raised sooner waits up to 2 more edges
+for the core's acknowledge level to read low, so ``reg_ack`` always rises
+within 6 edges of the sample. The table shows a read with typical delays.
 
 .. list-table::
    :header-rows: 1
@@ -540,8 +551,8 @@ samples ``reg_req`` high. The table shows a read with typical delays.
      - held
      - 0
      - not specified
-     - core sees the request after 2 or 3 ``clk`` edges, performs it and
-       raises its acknowledge level
+     - core sees the request after 2 or 3 ``clk`` edges, captures it,
+       performs it in the next ``clk`` cycle and raises its acknowledge level
    * - 2
      - 1
      - held
@@ -588,7 +599,8 @@ Resets
 
 ``rst_n`` resets the core, which is everything on ``clk``, the register file
 included. ``reg_rst_n`` resets only the ``reg_clk`` half of the register port.
-You can apply either alone or both together, in any order.
+You can apply either alone or both together, in any order. Both clear the tile
+from any start state, so they serve as the power-on reset.
 
 .. list-table::
    :header-rows: 1
@@ -608,10 +620,10 @@ You can apply either alone or both together, in any order.
 Core reset
 ~~~~~~~~~~
 
-When ``rst_n`` falls, the tile keeps working for the entry delay. The core
-enters reset between 26 and 32 ``clk`` edges after ``rst_n`` falls. Flits and
-credits at the ports during that time are handled as usual and are then
-cleared by the reset. The ``reg_clk`` half sees ``rst_n`` low within 3
+When ``rst_n`` falls, the tile keeps working for the entry delay. Flits and
+credits at the ports are handled as usual for at least 26 rising ``clk``
+edges after ``rst_n`` falls, and the core's flip-flops take their reset values
+at the 29th or 30th edge. The ``reg_clk`` half sees ``rst_n`` low within 3
 ``reg_clk`` periods, which is earlier than the core enters reset.
 
 While the core is in reset, the following holds at the ports.
@@ -626,13 +638,13 @@ While the core is in reset, the following holds at the ports.
 * Every register returns to its reset value, and every queue and crosspoint
   is empty.
 
-After ``rst_n`` rises, the core leaves reset by the 7th rising ``clk`` edge.
-The tile takes row flits and column credits from the 8th rising ``clk`` edge
-after ``rst_n`` rises, and ``row_valid`` and ``col_credit`` must stay low
-before it. A register request may be raised at any time, and it waits until
-the core is out of reset. After a core reset the link partners start again
-with 16 credits per row queue and no column flit in flight, so they must be
-reset with the tile.
+After ``rst_n`` rises, the core's flip-flops are reset for the last time at
+the 4th or 5th rising ``clk`` edge. The tile takes row flits and column
+credits from the 8th rising ``clk`` edge after ``rst_n`` rises, and
+``row_valid`` and ``col_credit`` must stay low before it. A register request
+may be raised at any time, and it waits until the core is out of reset. After
+a core reset the link partners start again with 16 credits per row queue and
+no column flit in flight, so they must be reset with the tile.
 
 Register domain reset
 ~~~~~~~~~~~~~~~~~~~~~

@@ -57,7 +57,8 @@ Units and levels
    * - Register port
      - top
      - 1
-     - handshake on ``reg_clk``, register file and counters on ``clk``
+     - handshake on ``reg_clk``, request capture, register file and counters
+       on ``clk``
    * - Crosspoint
      - partition
      - 16
@@ -89,6 +90,10 @@ Every SRAM, clock gate and synchronizer sits behind its own wrapper
      - ``u_pair0`` to ``u_pair3``
      - 26,000 each
      - 16 ``fakeram7_64x256`` each
+
+The first synthesis gave 21,911 cells per partition at the chosen read-ahead
+depth and 22,107 at the top, macros included (First synthesis and the
+read-ahead depth).
 
 ``u_pairK`` serves columns 2K and 2K+1. The four copies are identical and
 don't know their column numbers, so the top decodes the column of each flit
@@ -139,12 +144,14 @@ are listed below.
      - in
      - 16
      - north
-     - ``COL_MASK`` registers of columns 2K and 2K+1
+     - ``COL_MASK`` registers of columns 2K and 2K+1, straight to the output
+       schedulers
    * - ``cfg_col_limit``
      - in
      - 14
      - north
-     - clamped ``COL_CREDIT_LIMIT`` registers of columns 2K and 2K+1
+     - clamped ``COL_CREDIT_LIMIT`` registers of columns 2K and 2K+1,
+       straight to the output schedulers
    * - ``col_credit_error``
      - out
      - 2
@@ -205,9 +212,13 @@ The crosspoint works by the following rules in every cycle, in this order.
    from the entry register. When the port is taken, the flit waits in the
    second place and the word is written in the next cycle.
 
-Read-ahead holds R flits in flops. R is 2 as planned, and the RTL accepts 1 to
-3 through the define ``XBAR_READ_AHEAD``. The read-start rule counts the flits
-in read-ahead after this cycle's departure, with the returning data included.
+Read-ahead holds R flits in flops. The tile is built at R = 1, the depth whose
+first synthesis lay nearest the planned 26,000 cells of a partition (21,911
+cells at R = 1, 30,523 at R = 2 and 39,770 at R = 3). The RTL still accepts 1
+to 3 through the define ``XBAR_READ_AHEAD``, so R = 2 and 3 stay design
+alternatives with the same behaviour at the ports. The read-start rule counts
+the flits in read-ahead after this cycle's departure, with the returning data
+included.
 
 .. list-table::
    :header-rows: 1
@@ -297,8 +308,10 @@ The three fixed timings are met as follows.
   g+3 can use the slot, against the limit of 4.
 * Pick. Each input scheduler picks and updates its queue counts and in-flight
   counts in one cycle. The eligibility of the eight queues comes from
-  registered counts, so the pick is a round-robin priority encoder and one
-  increment.
+  registered counts, the mask and a compare of the in-flight count with the
+  limit register, so the pick is a round-robin priority encoder and one
+  increment. Because the limit is compared directly, a new limit applies to
+  the next pick, as a new mask does.
 
 Credit loops
 ------------
@@ -319,8 +332,9 @@ in cycles, which is the smallest credit that keeps one flit per cycle moving.
      - 16 per queue, fixed
    * - Crosspoint
      - pick in cycle 2, grant in cycle 6, count falls in cycle 8, next pick
-       in cycle 9, so 7 cycles
-     - ``XP_CREDIT_LIMIT``, 1 to 128, at least 7 for full rate
+       in cycle 9, so 7 cycles for a flit that bypasses the RAM. At R = 1 a
+       lone stream passes through the RAM, which adds a cycle.
+     - ``XP_CREDIT_LIMIT``, 1 to 128, at least 8 for full rate at R = 1
    * - Column
      - grant in g, flit on the port in g+2, credit back after the partner's
        delay D, grant with that credit in g+D+4
@@ -363,7 +377,12 @@ Clocks and modes
 ``clk`` and serves only the ``reg_clk`` half of the register port, which holds
 the request, ``reg_ack`` and ``reg_rdata``. The two halves pass a request
 level and an acknowledge level through ``sync_2ff``, and the register data
-crosses as a bus that is held stable while the levels cross.
+crosses as a bus that is held stable while the levels cross. The ``clk`` half
+captures the address, write flag and write data into ``clk`` flops beside the
+port in the first cycle in which it sees the synchronized request. It performs
+the access in the next cycle and then raises its acknowledge level. Every path
+between the clocks therefore ends at a flop near the port, and the register
+file's read multiplexer and write fan-out get a whole ``clk`` cycle.
 
 In test_mode the synchronized resets and the entry delay are replaced by the
 reset pins, and the partition's reset register is bypassed. Clock gates take
@@ -378,16 +397,23 @@ has an asynchronous reset.
 
 The core reset runs through these stages after its synchronizer:
 
-1. an entry counter, which raises the core reset 24 cycles after the
+1. an entry delay, which raises the core reset 24 cycles after the
    synchronized ``rst_n`` falls and drops it in the cycle after it rises,
 2. the top register ``reset_stage``,
 3. one more register, inside each partition for the partition's flip-flops
    and in the top for the top's.
 
-Every core flip-flop is therefore reset by the same edge and leaves reset on
-the same edge, top and partitions alike. In the sequence below, edge n is the
-n-th rising ``clk`` edge after the change at the pin. A synchronizer takes 2
-edges, or 3 when its first stage goes metastable.
+The entry delay is a 24-bit shift register that fills with ones while the
+synchronized ``rst_n`` is low and is cleared while it is high. It is full of
+ones after 24 low cycles from any start state, so a power-on reset clears the
+tile. A counter would stay unknown after a four-state power-on, and the core
+would never enter reset. Every core flip-flop is reset by the same edge and
+leaves reset on the same edge, top and partitions alike.
+
+In the sequence below, edge n is the n-th rising ``clk`` edge after the change
+at the pin. A synchronizer takes 2 edges, or 3 when its first stage goes
+metastable. A level that crosses between the clocks may also take up to one
+``clk`` period of wire, the bound that the constraints set.
 
 .. list-table::
    :header-rows: 1
@@ -399,14 +425,20 @@ edges, or 3 when its first stage goes metastable.
    * - synchronized ``rst_n`` low
      - 2
      - 3
-   * - ``reg_clk`` half sees ``rst_n`` low, stops acknowledging and drops its
-       request level (1 to 3 ``reg_clk`` periods)
+   * - ``reg_clk`` half sees ``rst_n`` low and stops acknowledging (1 to 3
+       ``reg_clk`` periods)
      - 6
-     - 16
+     - 17
+   * - ``reg_clk`` half drops its request level (one ``reg_clk`` edge later)
+     - 11
+     - 23
    * - request level reads low on the ``clk`` side
-     - 8
-     - 19
-   * - entry counter raises the core reset
+     - 13
+     - 26
+   * - last access started by the ``clk`` half is performed
+     -
+     - 27
+   * - entry delay full, core reset raised at the top
      - 26
      - 27
    * - every core flip-flop takes its reset value
@@ -423,21 +455,26 @@ edges, or 3 when its first stage goes metastable.
    * - synchronized ``rst_n`` high
      - 2
      - 3
-   * - core reset falls
+   * - core reset falls at the top
      - 3
      - 4
-   * - core flip-flops run normally
+   * - last edge at which core flip-flops are reset
+     - 4
+     - 5
+   * - first edge of normal operation
+     - 5
      - 6
-     - 7
    * - first edge at which the ports are sampled
      - 8
      - 8
 
-The entry delay lets the ``reg_clk`` half learn of the reset, stop
-acknowledging and drop its request level, and lets that level cross to
-``clk``, at least 10 edges before any core register is cleared. A write
-acknowledged before that time was performed before the reset, and no write is
-acknowledged and then lost. The first sampling edge, 8, leaves one edge to
+The entry delay lets the ``reg_clk`` half learn of the reset and stop
+acknowledging at least 12 edges before any core register is cleared. The last
+access that the ``clk`` half can start is performed by edge 27, before the
+reset. That access is not acknowledged, and the ``reg_clk`` half forwards it
+again after the reset. A write acknowledged before the ``reg_clk`` half saw
+the reset was performed before the reset, and no write is acknowledged after
+the core has been cleared. The first sampling edge, 8, leaves two edges to
 spare over the latest exit.
 
 Minimum lengths
@@ -482,27 +519,23 @@ chains and 1 is the ``reg_clk`` chain.
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - Flip-flops (estimate)
+   * - Partition flip-flops
      - R = 1
      - R = 2
      - R = 3
-   * - Partition: staging, read-ahead, entry, outputs
-     - 7,458
-     - 9,506
-     - 11,554
-   * - Partition: crosspoint and scheduler control
-     - 450
-     - 450
-     - 450
+   * - First synthesis
+     - 7,891
+     - 9,939
+     - 11,987
    * - Per partition chain (12 chains)
-     - 660
-     - 830
-     - 1,000
+     - 658
+     - 829
+     - 999
 
-At R = 3 the partition chains are full. If the first synthesis at R = 3 gives
-more than 12,000 flip-flops per partition, R = 3 can't be chosen without more
-scan ports. The top holds about 4,700 ``clk`` flip-flops, about 430 per chain,
-and about 45 ``reg_clk`` flip-flops.
+At the built depth, R = 1, the 12 chains of a partition hold 657 or 658
+flip-flops each. At R = 3 they would be full. The top holds about 4,900
+``clk`` flip-flops, about 445 per chain, and 81 ``reg_clk`` flip-flops on its
+one ``reg_clk`` chain.
 
 Clock gating
 ------------
@@ -510,11 +543,11 @@ Clock gating
 Wide registers that load under an enable sit behind a ``clock_gate``: the two
 staging places and the R read-ahead places of every crosspoint, the entry
 register of every row in a partition, and the row input and row bus registers
-at the top. That is 72 gates per partition at R = 2 and 16 at the top. Their
-test enable is ``scan_en``. The wrapper instantiates the RVT cell
-``ICGx1_ASAP7_75t_R``, and the clock tree stage swaps every gate for its SLVT
-version of the same footprint, because the tree of a partition has no room for
-RVT delay.
+at the top. The first synthesis kept 58 gates per partition at R = 1 (74 at
+R = 2) and 16 at the top. Their test enable is ``scan_en``. The wrapper
+instantiates the RVT cell ``ICGx1_ASAP7_75t_R``, and the clock tree stage swaps
+every gate for its SLVT version of the same footprint, because the tree of a
+partition has no room for RVT delay.
 
 Floorplan
 ---------
@@ -650,33 +683,67 @@ takes about 500 ps of its 704 ps.
 
 The top's port budgets come from the requirements: 470 ps at the row ports,
 375 ps at the column ports and 2.0 ns at the register port. The partition's
-budgets split the north strip crossing between the levels.
+budgets split the cycle between the levels. Each budget is the part of the
+941 ps period that the top keeps, and the partition gets the rest less the
+30 ps of setup uncertainty.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 14 30 30
+   :widths: 24 12 34 30
 
    * - Partition ports
      - Budget
-     - Outside the partition
-     - Inside the partition
-   * - ``row_data``, ``row_write``, ``cfg_row_mask``, ``cfg_col_limit``,
-       ``reset`` (in)
-     - 700 ps
-     - 105 ps clock to output, 500 ps of wire, 32 ps OCV, so 63 ps spare
-     - 941 - 30 - 700 = 211 ps for a pin buffer, up to 60 um and setup
-   * - ``xp_credit``, ``col_credit_error`` (out)
-     - 700 ps
-     - 500 ps of wire, 30 ps setup, 32 ps OCV, so 138 ps spare
-     - 211 ps for clock to output and a pin buffer
+     - Kept by the top for
+     - Left inside the partition
+   * - ``row_data``, ``row_write`` (in)
+     - 600 ps
+     - the row bus register's clock to output and up to 1,050 um of
+       repeated wire across the north strip, about 550 ps
+     - 311 ps for a pin buffer, up to 60 um and the entry register's setup
+   * - ``cfg_row_mask``, ``cfg_col_limit`` (in)
+     - 300 ps
+     - the register file's clock to output and the wire to the partition's
+       north edge
+     - 611 ps for the output scheduler's eligibility and pick (about 350 ps
+       of logic at synthesis), up to 380 um down the channel and, at R = 1,
+       the RAM enable and address
+   * - ``reset`` (in)
+     - 450 ps
+     - the top's reset stage and the wire to the partition
+     - 461 ps into the partition's own reset register at the edge
+   * - ``xp_credit`` (out)
+     - 600 ps
+     - about 1,000 um of repeated wire to the credit register beside the
+       input schedulers, and its setup
+     - 311 ps for clock to output and a pin buffer
+   * - ``col_credit_error`` (out)
+     - 450 ps
+     - the wire to the error counter in the north strip, no farther than the
+       configuration registers
+     - 461 ps
    * - ``col_data``, ``col_valid`` (out), ``col_credit`` (in)
-     - 375 ps
-     - the top's column port budget, passed through
-     - 536 ps
+     - 400 ps
+     - the top's 375 ps beyond the die edge, and about 25 ps for the 10 um to
+       it and the port buffer
+     - 511 ps
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 20% of the period
+     - 188 ps in func, 2.0 ns in shift and capture
+     -
 
-A north-strip input therefore goes to a register with no logic in front of it.
-The column ports keep the top's 375 ps, and the top's port buffers and the
-10 um to the die edge come out of the partition's spare time.
+The row bus and the reset enter a register at the partition edge with no
+logic in front of it. The masks and limits have no stage at the edge and go
+straight to the output schedulers, so a new mask or limit applies to the next
+grant. That path carries the scheduler logic, and at R = 1 the RAM address,
+within the same cycle, which is why the top keeps only 300 ps for it. At
+0.48 ps/um the 300 ps leaves room for about 400 um of wire after the clock to
+output, so the register file must be placed near the middle of the north
+strip, within about 400 um of the north edge of every partition.
+
+Note that at 0.48 ps/um the worst row bus run, row 7 to ``u_pair3``, comes to
+about 610 ps with its clock to output, just over the 600 ps budget, while the
+constraints assume about 550 ps. The first routed top decides between the two,
+and if the row bus misses, it gets the spare pipeline stage.
 
 Paths that rest on the SRAM views are estimates: the row buffer read (218 ps
 after the edge, plus a 10% derate for a typical-only view) into the row bus
@@ -866,17 +933,55 @@ Verification
 ------------
 
 The self-checking testbench ``tb/xbar_tile_tb.sv`` is written from the
-Crossbar tile interface by someone other than the RTL's author. Its runs are
-``workload`` (sustained traffic that measures throughput and gives the
-activity for power), ``random``, ``masks_limits``, ``slot_reuse``,
-``full_queue``, ``registers``, ``clamp``, ``reset_core``, ``reset_reg``,
-``reset_both``, ``reset_random_start`` and ``contention``. The Design review
-names the run that covers each failing case of the plan.
+Crossbar tile interface by someone other than the RTL's author, and it checks
+every flit and register against a transaction-level model. ``tb/run_bench.sh``
+builds it once and runs the twelve runs below. The Design review names the run
+that covers each failing case of the plan. At R = 1 all twelve pass, with the
+figures below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Run
+     - Figure
+     - Value
+   * - ``workload``
+     - lowest link throughput, four permutations of 1,600 cycles
+     - 100%
+   * - ``workload``
+     - latency through an empty tile
+     - 8 cycles
+   * - ``workload``
+     - row credit after arrival
+     - 3 cycles
+   * - ``slot_reuse``
+     - slot reuse after a grant
+     - 3 cycles
+   * - ``slot_reuse``
+     - row 3 to column 6 at ``XP_CREDIT_LIMIT`` 8
+     - 200 flits in 200 cycles
+   * - ``contention``
+     - two rows on one column, and two rows on every column
+     - 100%, shares within one flit
+   * - every run
+     - ``reg_ack`` after the request was sampled, idle requester
+     - at most 3 ``reg_clk`` edges
+
+``tb/run_read_ahead.sh`` builds the bench at R = 1, 2 and 3 and runs
+``workload``, ``contention`` and ``random``. These pass at every depth, and
+``slot_reuse`` also passes at R = 2 and 3. The bench has not yet been run on a
+synthesized or routed netlist.
 
 Status
 ------
 
-The protocol models have been run and pass. No synthesis, floorplan, clock
-tree or routing has been run yet, so every cell count, area, wire delay and
-clock figure on this page is planned, and the figures that rest on the SRAM
-views are estimates.
+The protocol models have been run and pass. Both levels have been synthesized
+once (First synthesis and the read-ahead depth), which set R = 1. A first
+layout of the top showed the register port's ``reg_clk`` to ``clk`` paths
+missing their 941 ps bound through the register file's read multiplexer, and
+the ``clk`` half now captures the request before the access. That layout is
+not recorded as a run, and the crossing has not been timed again since. No
+clock tree, routing or sign-off run of either level has been recorded yet, so
+every area, wire delay and clock figure on this page is planned, and the
+figures that rest on the SRAM views are estimates.

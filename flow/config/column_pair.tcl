@@ -1,0 +1,65 @@
+# Column pair layout settings
+
+# Outline
+# The core width gives 52% utilization at the floorplan: (24,898 + 4,362) um2 / (0.52 x 380.16 um), on the site grid.
+set core_margin 2.16
+set core_width 148.014
+set core_height 380.16
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+
+# Crosspoint memories
+# Row 0 is at the north and local column 0 in the west, mirrored so that its pins face the channel.
+set ram_master fakeram7_64x256
+set ram_width 33.25
+set ram_row_pattern {g_row\\?\[(\d+)}
+set ram_column_pattern {g_column\\?\[(\d+)}
+set ram_pitch 47.52
+set ram_row0_y [expr {$core_margin + 7 * $ram_pitch}]
+set ram_columns [dict create \
+  0 [list $core_margin MY] \
+  1 [list [expr {$die_width - $core_margin - $ram_width}] R0]]
+set ram_halo 2.16
+
+# Ports timed as data in the flow
+set free_ports {scan_en}
+
+# Pins
+set pin_sides [dict create \
+  top {reset scan_en test_mode scan_in* scan_out* row_data* row_write* xp_credit* cfg_*} \
+  bottom {col_data* col_valid* col_credit[*] col_credit_error*}]
+# The clock enters at the middle of the north edge, above the channel, to keep the tree short.
+set pin_positions [list clk [format "top:%.3f-%.3f" [expr {$die_width / 2 - 2}] [expr {$die_width / 2 + 2}]]]
+
+# Rows and taps
+set row_min_width 14
+
+# Power grid
+# Each strap is a layer, its stripe options and the options of its vias to the layer below.
+set straps {
+  M5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3} {}
+  M6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513} {}
+}
+set ram_connects {M4 M5 {}}
+
+# Placement
+set long_net_pins {}
+set long_net_layers {}
+set place_density 0.55
+
+# Clock tree
+# The tree is routed on the two strap layers, whose resistance the estimates use.
+set clock_layers M5-M6
+set ram_clock_pins {clk}
+set ram_clock_buffer BUFx4f_ASAP7_75t_SL
+set cts_root_buffer BUFx16f_ASAP7_75t_SL
+set cts_cluster_size 20
+set cts_cluster_diameter 40
+set cts_max_skew 40
+set hold_margin 10
+# Scan shift paths need a hold buffer at almost every flop, beyond the default cap of 20% of the cells.
+set hold_buffer_percent 60
+
+# Routing
+set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.1 M6 0.1}
+set droute_end_iteration 64

@@ -1,0 +1,103 @@
+# Crossbar tile layout settings
+
+# Outline
+# The die is 1.6 times as wide as tall, and the north strip above the partitions is about 90 um tall.
+set core_margin 2.16
+set die_width 777.6
+set die_height 486.0
+
+# Partitions
+# Origins and pitch are multiples of 0.432 um, so that partition pins fall on the top's tracks and sites.
+# The channels are 11.8 um, and the west column takes the rest of the fixed width, 127 um.
+set partition_width 152.334
+set partition_x 127.008
+set partition_y 10.8
+set partition_pitch 164.16
+
+# Row buffer memories
+# Both halves of a row face east, toward the input schedulers, with a gap for the low half's pin escapes.
+set ram_master fakeregfile_128x64
+set ram_width 8.36
+set ram_row_pattern {g_row\\?\[(\d+)}
+set ram_column_pattern {u_(low|high)}
+set ram_pitch 58.32
+set ram_row0_y 439.44
+set ram_columns [dict create \
+  low [list $core_margin MY] \
+  high [list [expr {$core_margin + $ram_width + 5.4}] MY]]
+set ram_halo 2.16
+
+# Ports timed as data in the flow
+set free_ports {scan_en}
+
+# Pins
+# Each row keeps its own band of the west edge, row 0 at the north, and each column sits under its partition.
+set pin_sides [dict create \
+  top {rst_n reg_clk reg_rst_n scan_en test_mode scan_in* scan_out* reg_*}]
+set pin_positions [list clk top:765-775]
+set band [expr {($die_height - 2 * $core_margin) / 8}]
+for {set row 0} {$row < 8} {incr row} {
+  set names [list row_valid\[$row\] row_credit_valid\[$row\]]
+  for {set bit 0} {$bit < 128} {incr bit} {
+    lappend names row_data\[[expr {128 * $row + $bit}]\]
+  }
+  for {set bit 0} {$bit < 3} {incr bit} {
+    lappend names row_credit_queue\[[expr {3 * $row + $bit}]\]
+  }
+  set upper [expr {$die_height - $core_margin - $row * $band}]
+  lappend pin_positions $names [format "left:%.3f-%.3f" [expr {$upper - $band}] $upper]
+}
+set half [expr {$partition_width / 2}]
+for {set column 0} {$column < 8} {incr column} {
+  set names [list col_valid\[$column\] col_credit\[$column\]]
+  for {set bit 0} {$bit < 128} {incr bit} {
+    lappend names col_data\[[expr {128 * $column + $bit}]\]
+  }
+  set left [expr {$partition_x + ($column / 2) * $partition_pitch + ($column % 2) * $half}]
+  lappend pin_positions $names [format "bottom:%.3f-%.3f" $left [expr {$left + $half}]]
+}
+
+# Rows and taps
+set row_min_width 14
+
+# Power grid
+# Each strap is a layer, its stripe options and the options of its vias to the layer below.
+# The cut pitches keep the kit's via spacing between wide straps (V6 and V8).
+set straps {
+  M5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3} {}
+  M6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513} {}
+  M7 {-width 0.544 -spacing 0.256 -pitch 10.8 -offset 1.0} {-cut_pitch {0.078 0.078}}
+  M8 {-width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0} {}
+  M9 {-width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0} {-cut_pitch {0.114 0.114}}
+}
+set ram_connects {M4 M5 {}}
+set partition_straps {
+  M7 {-width 0.544 -spacing 0.256 -pitch 10.8 -offset 1.0} {}
+}
+set partition_connects {
+  M6 M7 {-cut_pitch {0.078 0.078}}
+  M7 M8 {}
+}
+
+# Placement
+# The row bus, the credit return and the column results that cross a partition run on M6 and M7.
+set long_net_pins {u_pair*/row_data[*] u_pair*/row_write[*] u_pair*/xp_credit[*] u_pair*/col_valid[*] u_pair*/col_credit_error[*]}
+set long_net_layers M6-M7
+set place_density 0.5
+
+# Clock tree
+# The trunk crosses the north strip on the two upper signal layers, whose resistance the estimates use.
+set clock_layers M6-M7
+set ram_clock_pins {wclk rclk}
+set ram_clock_buffer BUFx4f_ASAP7_75t_SL
+set cts_root_buffer BUFx16f_ASAP7_75t_SL
+set cts_cluster_size 20
+set cts_cluster_diameter 40
+set cts_max_skew 40
+set hold_margin 10
+# Scan shift paths need a hold buffer at almost every flop, beyond the default cap of 20% of the cells.
+set hold_buffer_percent 60
+
+# Routing
+set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.1 M6 0.1 M7 0.1}
+set droute_end_iteration 64

@@ -1,0 +1,69 @@
+# Routed repairs
+
+source [file join [file dirname [info script]] load.tcl]
+set ::clock_tree_built 1
+open_stage 6_droute
+set_routing_layers -signal $tech(min_signal_layer)-$tech(max_signal_layer) -clock $clock_layers
+set_dont_use $tech(dont_use)
+set block [ord::get_db_block]
+
+# Time the extracted wires
+define_process_corner -ext_model_index 0 extracted
+extract_parasitics -ext_model_file $tech(platform_dir)/rcx_patterns.rules
+write_spef $build/reports/6_droute.spef
+read_spef $build/reports/6_droute.spef
+report_stage 7_eco_before_repair
+set setup_slack [sta::worst_slack_cmd max]
+set hold_slack [sta::worst_slack_cmd min]
+
+# Repair slew on every pass, and setup and hold where they miss or hold by less than the margin
+# Sign-off extracted the scan enable tree up to 1.6 times slower than the flow, so slew is repaired with a wide
+# margin even where the flow's own count is clean.
+set slew_misses [sta::max_slew_violation_count]
+puts "eco: $slew_misses slew misses on the extracted wires"
+puts "eco: repairing setup [format %.1f [expr {$setup_slack * 1e12}]] ps, hold [format %.1f [expr {$hold_slack * 1e12}]] ps"
+
+# Note where every cell stands
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [$inst getMaster] {*}[$inst getLocation]]
+}
+
+global_route -start_incremental
+repair_design -slew_margin 40
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+
+# Unroute the nets of new, resized and moved cells
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && $before($name) eq [list [$inst getMaster] {*}[$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: rerouting [dict size $touched] nets"
+
+global_route -end_incremental
+detailed_route -output_drc $build/reports/7_eco.drc.rpt \
+  -bottom_routing_layer $tech(min_signal_layer) -top_routing_layer $tech(max_signal_layer) \
+  -droute_end_iter $droute_end_iteration -verbose 1
+report_violations eco
+extract_parasitics -ext_model_file $tech(platform_dir)/rcx_patterns.rules
+write_spef $build/reports/7_eco.spef
+read_spef $build/reports/7_eco.spef
+
+save_stage 7_eco
+report_stage 7_eco

@@ -1,0 +1,28 @@
+# Global route
+
+source [file join [file dirname [info script]] load.tcl]
+set ::clock_tree_built 1
+open_stage 4_cts
+set_routing_layers -signal $tech(min_signal_layer)-$tech(max_signal_layer) -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_dont_use $tech(dont_use)
+
+# Route on the gcell grid
+global_route -congestion_report_file $build/reports/5_groute.congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage 5_groute_before_repair
+
+# Repair on the routed estimates
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+global_route -end_incremental
+
+check_placement
+estimate_parasitics -global_routing
+save_stage 5_groute
+report_stage 5_groute

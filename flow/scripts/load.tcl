@@ -1,0 +1,109 @@
+# Stage set-up
+
+set level $::env(LEVEL)
+set build [file normalize $::env(BUILD)]
+set repo [file normalize [file join [file dirname [info script]] .. ..]]
+set_thread_count $::env(THREADS)
+file mkdir $build/reports
+set ::env(REPORTS_DIR) $build/reports
+
+source $repo/flow/config/$level.tcl
+source $build/tech/tech.tcl
+
+# Find the flow constraints
+if {[info exists ::env(FLOW_SDC)]} {
+  set sdc_file $::env(FLOW_SDC)
+} else {
+  set sdc_file $repo/constraints/${level}_func.sdc
+}
+
+# Load the corners, slow and fast unless one is named
+if {![info exists corners]} {
+  set corners {slow fast}
+}
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib [concat $tech(libs,$corner) $tech(macro_libs,$corner)] {
+    read_liberty -corner $corner $lib
+  }
+}
+
+proc open_stage {name} {
+  global build
+  puts "stage: reading $name"
+  read_db $build/$name.odb
+  read_constraints
+}
+
+# Read the constraints with scan_en free
+# Every mode holds scan_en constant, so repairs would leave its net of every flip-flop unbuffered or take its
+# buffers out again. The flow times it as data, and sign-off holds each mode apart.
+proc read_constraints {} {
+  global build sdc_file free_ports
+  read_sdc $sdc_file
+  unset_case_analysis [get_ports $free_ports]
+  source $build/tech/rc.tcl
+}
+
+proc run_hook {name} {
+  global repo
+  set path $repo/tools/pnr/$name.tcl
+  if {[file exists $path]} {
+    puts "stage: hook $name"
+    uplevel #0 [list source $path]
+  }
+}
+
+proc report_violations {stage} {
+  set category [[ord::get_db_block] findMarkerCategory DRC]
+  set markers [expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}]
+  puts "$stage: $markers routing violations left"
+  return $markers
+}
+
+proc save_stage {name} {
+  global build
+  puts "stage: writing $name"
+  write_db $build/$name.odb
+  write_def $build/$name.def
+}
+
+proc report_stage {name} {
+  global build
+  set report $build/reports/$name.rpt
+  set slack [sta::worst_slack_cmd max]
+  set tns [sta::total_negative_slack_cmd max]
+  set hold [sta::worst_slack_cmd min]
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set core_area [expr {[$core dx] * [$core dy] / 1e6 / ([$block getDbUnitsPerMicron] ** 2)}]
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double([$block getDbUnitsPerMicron] ** 2)}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] ne "CORE_SPACER"} {
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+  set lines [list \
+    "stage $name" \
+    [format "setup wns %.1f ps" [expr {$slack * 1e12}]] \
+    [format "setup tns %.1f ps" [expr {$tns * 1e12}]] \
+    [format "hold wns %.1f ps" [expr {$hold * 1e12}]] \
+    [format "cell area %.1f um2" $cell_area] \
+    [format "macro area %.1f um2" $macro_area] \
+    [format "utilization %.1f %%" [expr {100.0 * ($cell_area + $macro_area) / ($core_area * 1e6)}]] \
+    "instances [llength [$block getInsts]]"]
+  set channel [open $report w]
+  foreach line $lines {
+    puts "stage: $line"
+    puts $channel $line
+  }
+  close $channel
+  report_checks -path_delay max -group_path_count 5 -format end > $build/reports/$name.setup.rpt
+  report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $build/reports/$name.setup.rpt
+  report_checks -path_delay min -group_path_count 5 -format end > $build/reports/$name.hold.rpt
+}

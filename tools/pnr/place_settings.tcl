@@ -1,0 +1,11 @@
+# Router settings kept in the design
+
+# Keep a buffer on every port, which later setup repairs would otherwise take out.
+set_opt_config -keep_port_buffers 1
+
+# Keep the long nets that the floorplan names on their layers, and their repeaters too.
+if {[llength $long_net_pins]} {
+  set nets [get_nets -of_objects [get_pins $long_net_pins]]
+  set_net_routing -layers $long_net_layers $nets
+  puts "place: [llength $nets] long nets kept on $long_net_layers"
+}

@@ -5,7 +5,7 @@ module input_scheduler (
     input  wire       reset,
     input  wire [7:0] queue_write,
     input  wire [7:0] row_mask,
-    input  wire [7:0] xp_limit,
+    input  wire [7:0] xp_limit_next,
     input  wire [7:0] xp_credit,
     output wire [7:0] queue_full,
     output wire       read_enable,
@@ -33,12 +33,13 @@ module input_scheduler (
             reg  [3:0] pointer;
             reg  [7:0] in_flight;
             reg        nonempty;
+            reg        room;
             wire       credit_taken;
             wire [7:0] in_flight_base;
             wire [7:0] in_flight_raised;
 
             assign queue_full[queue] = count[4];
-            assign eligible[queue] = nonempty && (in_flight < xp_limit) && row_mask[queue];
+            assign eligible[queue] = nonempty && room && row_mask[queue];
             assign read_pointers[4*queue +: 4] = pointer;
 
             always @(posedge clk) begin
@@ -72,8 +73,9 @@ module input_scheduler (
                     in_flight <= in_flight_base;
             end
 
-            // Register the queue state for the next cycle, so that the pick starts from flip-flops
-            // The limit is compared directly, so that a new limit applies to the next pick as a new mask does.
+            // Register both eligibility terms for the next cycle, so that the pick starts from flip-flops
+            // Room is taken against the limit's next value, so that a new limit applies to the next pick as a new
+            // mask does.
             always @(posedge clk) begin
                 if (reset)
                     nonempty <= 1'b0;
@@ -81,6 +83,15 @@ module input_scheduler (
                     nonempty <= (count[4:1] != 4'd0) || queue_write[queue];
                 else
                     nonempty <= (count != 5'd0) || queue_write[queue];
+            end
+
+            always @(posedge clk) begin
+                if (reset)
+                    room <= 1'b1;
+                else if (grant[queue])
+                    room <= in_flight_raised < xp_limit_next;
+                else
+                    room <= in_flight_base < xp_limit_next;
             end
         end
     endgenerate

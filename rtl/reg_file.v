@@ -15,9 +15,11 @@ module reg_file (
     input  wire [31:0] xp_credit_errors,
     output wire [63:0] row_mask,
     output wire [63:0] col_mask,
-    output reg  [7:0]  xp_limit,
+    output wire [7:0]  xp_limit_next,
     output wire [55:0] col_limit
 );
+
+    reg  [7:0]   xp_limit;
 
     localparam [4:0] GROUP_ROW_MASK = 5'h00;
     localparam [4:0] GROUP_COL_MASK = 5'h01;
@@ -54,6 +56,9 @@ module reg_file (
     assign col_clamped = (access_write_data == 32'd0) ? 7'd1 :
                          (access_write_data > 32'd64) ? 7'd64 : access_write_data[6:0];
 
+    // Precompute the written value plus one
+    wire [31:0] written_plus_one = access_write_data + 32'd1;
+
     // Hold masks, column limits and per-row counters
     genvar unit;
     generate
@@ -87,31 +92,32 @@ module reg_file (
             end
 
             // Add the increments of a write cycle to the written value
+            // The events come from far across the tile, so they only select among sums made from local flops.
             always @(posedge clk) begin
                 if (reset)
                     accepted <= 32'd0;
                 else if (write_select[unit] && group == GROUP_ACCEPTED)
-                    accepted <= access_write_data + {31'd0, row_accepted[unit]};
-                else
-                    accepted <= accepted + {31'd0, row_accepted[unit]};
+                    accepted <= row_accepted[unit] ? written_plus_one : access_write_data;
+                else if (row_accepted[unit])
+                    accepted <= accepted + 32'd1;
             end
 
             always @(posedge clk) begin
                 if (reset)
                     dropped <= 32'd0;
                 else if (write_select[unit] && group == GROUP_DROPPED)
-                    dropped <= access_write_data + {31'd0, row_dropped[unit]};
-                else
-                    dropped <= dropped + {31'd0, row_dropped[unit]};
+                    dropped <= row_dropped[unit] ? written_plus_one : access_write_data;
+                else if (row_dropped[unit])
+                    dropped <= dropped + 32'd1;
             end
 
             always @(posedge clk) begin
                 if (reset)
                     sent <= 32'd0;
                 else if (write_select[unit] && group == GROUP_SENT)
-                    sent <= access_write_data + {31'd0, sent_events[unit]};
-                else
-                    sent <= sent + {31'd0, sent_events[unit]};
+                    sent <= sent_events[unit] ? written_plus_one : access_write_data;
+                else if (sent_events[unit])
+                    sent <= sent + 32'd1;
             end
 
             assign row_mask[8*unit +: 8] = row_mask_value;
@@ -124,10 +130,15 @@ module reg_file (
     endgenerate
 
     // Hold the crosspoint credit limit
+    // The input schedulers register their room from the next value, so a new limit applies to the next pick.
+    wire xp_limit_write = write_select[0] && group == GROUP_XP_LIMIT;
+
+    assign xp_limit_next = xp_limit_write ? xp_clamped : xp_limit;
+
     always @(posedge clk) begin
         if (reset)
             xp_limit <= 8'd128;
-        else if (write_select[0] && group == GROUP_XP_LIMIT)
+        else if (xp_limit_write)
             xp_limit <= xp_clamped;
     end
 

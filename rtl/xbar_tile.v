@@ -42,7 +42,7 @@ module xbar_tile (
     wire [7:0]    col_credit_error;
     wire [63:0]   row_mask;
     wire [63:0]   col_mask;
-    wire [7:0]    xp_limit;
+    wire [7:0]    xp_limit_next;
     wire [55:0]   col_limit;
     wire          request_level;
     wire          request_write;
@@ -110,7 +110,7 @@ module xbar_tile (
                 .reset        (core_reset),
                 .queue_write  (queue_write),
                 .row_mask     (row_mask[8*row +: 8]),
-                .xp_limit     (xp_limit),
+                .xp_limit_next(xp_limit_next),
                 .xp_credit    (row_credit[8*row +: 8]),
                 .queue_full   (queue_full),
                 .read_enable  (read_enable),
@@ -207,7 +207,7 @@ module xbar_tile (
         .xp_credit_errors (xp_credit_errors),
         .row_mask         (row_mask),
         .col_mask         (col_mask),
-        .xp_limit         (xp_limit),
+        .xp_limit_next    (xp_limit_next),
         .col_limit        (col_limit)
     );
 

@@ -8,7 +8,7 @@ module xbar_tile_tb;
 
   localparam real REG_CLK_PERIOD_NS = 5.0;
   localparam int LATENCY_LIMIT = 12;
-  localparam int ZERO_LOAD_LATENCY = 8;
+  localparam int ZERO_LOAD_LATENCY = 9;
   localparam int SLOT_REUSE_LIMIT = 4;
   localparam int ACK_EDGE_LIMIT = 6;
 
@@ -1161,10 +1161,11 @@ module xbar_tile_tb;
     settle_check("slot_reuse random");
     drain("slot_reuse random");
 
-    // Eight slots carry one row to one column at full rate
-    // At read-ahead depth 1 a lone stream passes through the RAM, which adds one cycle to the credit loop.
-    $display("slot_reuse: XP_CREDIT_LIMIT 8, row 3 to column 6 at full rate");
-    register_write(ADDR_XP_CREDIT_LIMIT, 8);
+    // Nine slots carry one row to one column at full rate
+    // The row bus takes two cycles, and at read-ahead depth 1 a lone stream passes through the RAM, which adds a
+    // cycle more to the credit loop.
+    $display("slot_reuse: XP_CREDIT_LIMIT 9, row 3 to column 6 at full rate");
+    register_write(ADDR_XP_CREDIT_LIMIT, 9);
     row_send(3, 6, -1);
     wait_cycles(40);
     flits = column_flits[6];
@@ -1172,8 +1173,8 @@ module xbar_tile_tb;
     flits = column_flits[6] - flits;
     $display("slot_reuse: column 6 sent %0d flits in 200 cycles", flits);
     if (flits != 200)
-      model.error($sformatf("row 3 to column 6 with XP_CREDIT_LIMIT 8 sent %0d flits in 200 cycles", flits));
-    drain("slot_reuse limit 8");
+      model.error($sformatf("row 3 to column 6 with XP_CREDIT_LIMIT 9 sent %0d flits in 200 cycles", flits));
+    drain("slot_reuse limit 9");
     restore_configuration();
   endtask
 

@@ -6,7 +6,8 @@ started. Each row below is a case that the plan failed, with the fix now in
 the plan or the reason for none, and the test or run that covers it. Rows 1 to
 9 come from that review. Rows 10 to 12 come from a second review of the reset
 and credit changes that the interface needed. Rows 13 to 16 were found by the
-testbench and row 17 by the first layout of the top, and each is fixed.
+testbench and rows 17 and 18 by the first layouts of the top, and each is
+fixed.
 
 Bench runs are runs of the top-level testbench ``tb/xbar_tile_tb.sv`` with the
 plusarg given. Runs built at R = 1, 2 and 3 use the read-ahead depth as a
@@ -107,8 +108,8 @@ recorded yet.
        return on M6 and M7 with repeaters, and puts any extra stage on the
        row bus only.
      - first synthesis at SS met setup with its wire estimate at both levels
-       (+2 ps in the partition, +8 ps at the top). Placed and routed timing
-       of the top still to come.
+       (+2 ps in the partition, +8 ps at the top). The first top layouts
+       missed on the row bus, which row 18 fixes.
    * - 9
      - A partition with 4,900 um2 of cells gives 50.9% utilization, but its
        9,500 scan flops alone take about 3,500 um2.
@@ -153,9 +154,9 @@ recorded yet.
        old limit, so the first pick came one cycle later than the interface
        allows.
      - minor
-     - The input scheduler compares its in-flight count with the limit
-       register directly, so a new limit applies to the next pick, as a new
-       mask does.
+     - The input scheduler registers its room flag against the limit's next
+       value (``xp_limit_next`` from the register file), so a new limit
+       applies to the next pick, as a new mask does.
      - ``+test=masks_limits``, which checks the first row credit after the
        limit rises, and writes each mask and limit at one clock phase during
        a full-rate stream.
@@ -185,9 +186,10 @@ recorded yet.
        through the crosspoint RAM, which adds a cycle to the credit loop, so
        the column idles about one cycle in eight.
      - minor
-     - The interface and the plan give 8 as the least limit for full rate at
-       R = 1. No RTL change.
-     - ``+test=slot_reuse``, row 3 to column 6 at 8, 200 flits in 200
+     - The interface and the plan give the least limit for full rate at
+       R = 1, which is 9 since the row bus has two stages (row 18). No RTL
+       change.
+     - ``+test=slot_reuse``, row 3 to column 6 at 9, 200 flits in 200
        cycles, at R = 1, 2 and 3.
    * - 17
      - The first top layout missed the 941 ps bound on the register port's
@@ -202,3 +204,13 @@ recorded yet.
      - ``+test=registers`` and the ``reg_ack`` check of every run (at most 3
        edges measured). Timing of the crossing in the next top layout still
        to come.
+   * - 18
+     - The first top layouts missed the single-cycle row bus to ``u_pair3``
+       by up to 830 ps, on about 1,050 um of wire from the row 7 register.
+     - serious
+     - The row bus takes the spare pipeline stage, a second register placed
+       along the north strip. The latency becomes 9 cycles (limit 12), and
+       one row to one column needs ``XP_CREDIT_LIMIT`` 9 for full rate at
+       R = 1. The credit return keeps one cycle, so slot reuse stays at 3.
+     - ``+test=workload``, which requires a latency of exactly 9 cycles, and
+       the top's layout runs, still to come.

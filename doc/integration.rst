@@ -204,9 +204,10 @@ Known limits
   testbench passes on the RTL at every read-ahead depth. No layout has been
   recorded as a run yet, so the areas, wire delays and clock figures in the
   plan are planned values.
-* With ``XP_CREDIT_LIMIT`` below 8, a single row streaming to a single column
-  can't reach full rate, because at read-ahead depth 1 its flits pass through
-  the crosspoint RAM.
+* With ``XP_CREDIT_LIMIT`` below 9, a single row streaming to a single column
+  can't reach full rate. The row bus takes two cycles, and at read-ahead depth
+  1 the flits of a lone stream pass through the crosspoint RAM, which adds a
+  cycle more to the credit loop.
 * The kit's SRAM views are typical only (0.7 V, 25 C). Every timing and power
   figure that rests on them is an estimate, and sign-off times those macros
   with an extra derate of 10%.

@@ -203,9 +203,9 @@ Ports of the partition
 ----------------------
 
 Every port of ``column_pair`` is synchronous to ``clk``. The row bus and the
-credit return get most of the cycle outside the partition, because they run up
-to 1,050 um at the top. The masks and limits get less, because they feed the
-output schedulers in the same cycle. The column ports keep the top's 375 ps
+credit return get most of the cycle outside the partition, because they cross
+the north strip of the top. The masks and limits get less, because they feed
+the output schedulers in the same cycle. The column ports keep the top's 375 ps
 beyond the die edge plus about 25 ps for the 10 um to it. The Crossbar tile
 plan derives each budget under Timing budgets.
 
@@ -420,7 +420,7 @@ Throughput and latency
      - 1 flit per cycle, 136 Gb/s
      - every read-ahead depth R = 1 to 3
    * - Latency from ``row_data`` to ``col_data``
-     - 8 cycles (limit 12)
+     - 9 cycles (limit 12)
      - empty queue and crosspoint, credit on both sides
    * - Row credit after arrival
      - 3 cycles
@@ -429,7 +429,7 @@ Throughput and latency
      - 3 cycles (limit 4)
      -
    * - One row to one column at full rate
-     - ``XP_CREDIT_LIMIT`` at least 8
+     - ``XP_CREDIT_LIMIT`` at least 9
      - column drained at full rate, read-ahead depth 1
    * - One column at full rate
      - ``COL_CREDIT_LIMITj`` at least D+4

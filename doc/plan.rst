@@ -16,12 +16,12 @@ A flit that arrives on row i is registered at the west edge and written into
 the row buffer of row i, in the queue of its column (bits 2:0 of the flit).
 The input scheduler of row i picks one queue per cycle whose crosspoint has
 credit, reads the flit and puts it on the row bus. The row bus carries all
-eight rows east along the north strip into every partition. There the flit is
-written into crosspoint (i, j), which buffers up to 128 flits. The output
-scheduler of column j drains one flit per cycle from the eight crosspoints of
-its column onto the column port, and returns each freed slot as a credit to the
-input scheduler of its row. The input and output sides wait on each other only
-through these credits.
+eight rows east along the north strip into every partition, in two register
+stages. There the flit is written into crosspoint (i, j), which buffers up to
+128 flits. The output scheduler of column j drains one flit per cycle from the
+eight crosspoints of its column onto the column port, and returns each freed
+slot as a credit to the input scheduler of its row. The input and output
+sides wait on each other only through these credits.
 
 Units and levels
 ----------------
@@ -49,7 +49,8 @@ Units and levels
    * - Row bus
      - top
      - 1
-     - 1,024 data bits and 64 write enables, registered beside the row buffers
+     - 1,024 data bits and 64 write enables, registered beside the row
+       buffers and again along the north strip
    * - Credit return
      - top
      - 1
@@ -93,7 +94,7 @@ Every SRAM, clock gate and synchronizer sits behind its own wrapper
 
 The first synthesis gave 21,911 cells per partition at the chosen read-ahead
 depth and 22,107 at the top, macros included (First synthesis and the
-read-ahead depth).
+read-ahead depth). The top's figure predates the second row bus stage.
 
 ``u_pairK`` serves columns 2K and 2K+1. The four copies are identical and
 don't know their column numbers, so the top decodes the column of each flit
@@ -129,12 +130,12 @@ are listed below.
      - in
      - 1024
      - north
-     - row bus register
+     - second row bus register
    * - ``row_write``
      - in
      - 16
      - north
-     - row bus register, write enables of columns 2K and 2K+1
+     - second row bus register, write enables of columns 2K and 2K+1
    * - ``xp_credit``
      - out
      - 16
@@ -277,41 +278,51 @@ Cycle 0 is the cycle in which a flit is on its row port with ``row_valid``.
        count of the crosspoint and registers the row credit
    * - 3
      - top
-     - row buffer data (218 ps after the edge, an estimate) is registered on
-       the row bus with its write enable, and the row credit is on the port
+     - row buffer data (218 ps after the edge, an estimate) is registered
+       beside the row buffers with its write enable, and the row credit is on
+       the port
    * - 4
-     - top to partition
-     - row bus crosses the north strip into the entry register of the
-       partition
+     - top
+     - second row bus register, placed along the north strip, takes the flit
+       and its write enable
    * - 5
+     - top to partition
+     - row bus crosses the rest of the north strip into the entry register
+       of the partition
+   * - 6
      - partition
      - crosspoint takes the flit, and an empty crosspoint passes it into
        read-ahead
-   * - 6
-     - partition
-     - output scheduler grants the crosspoint and registers the grant
    * - 7
      - partition
-     - column multiplexer feeds the column output register
+     - output scheduler grants the crosspoint and registers the grant
    * - 8
+     - partition
+     - column multiplexer feeds the column output register
+   * - 9
      -
      - flit is on the column port
 
 The three fixed timings are met as follows.
 
-* Latency. A flit reaches its column port 8 cycles after it arrives, against
-  the limit of 12. The 4 spare cycles are kept for a stage that the floorplan
-  may need, which goes on the row bus and never on the credit return.
+* Latency. A flit reaches its column port 9 cycles after it arrives, against
+  the limit of 12. The row bus has taken one of the 4 spare cycles for its
+  second stage, because the first top layouts missed the single-cycle
+  crossing (Row bus stage, under Timing budgets). A spare stage goes on the
+  row bus and never on the credit return, which would bring slot reuse to its
+  limit.
 * Slot reuse. A slot is freed in the cycle of its grant (g). ``xp_credit`` is
   registered at the partition boundary (g+1) and again beside the input
   scheduler (g+2), and the in-flight count falls at the end of g+2. A pick in
   g+3 can use the slot, against the limit of 4.
 * Pick. Each input scheduler picks and updates its queue counts and in-flight
-  counts in one cycle. The eligibility of the eight queues comes from
-  registered counts, the mask and a compare of the in-flight count with the
-  limit register, so the pick is a round-robin priority encoder and one
-  increment. Because the limit is compared directly, a new limit applies to
-  the next pick, as a new mask does.
+  counts in one cycle. The eligibility of the eight queues comes from the mask
+  and two registered flags, one for a queue that holds a flit and one for a
+  crosspoint with room. The room flag is registered against the next value of
+  the limit (``xp_limit_next`` from the register file), so a new limit applies
+  to the next pick, as a new mask does, and no wire from the register file
+  lies on the pick path. The pick is then a round-robin priority encoder and
+  one increment.
 
 Credit loops
 ------------
@@ -331,10 +342,10 @@ in cycles, which is the smallest credit that keeps one flit per cycle moving.
        partner's own delay
      - 16 per queue, fixed
    * - Crosspoint
-     - pick in cycle 2, grant in cycle 6, count falls in cycle 8, next pick
-       in cycle 9, so 7 cycles for a flit that bypasses the RAM. At R = 1 a
+     - pick in cycle 2, grant in cycle 7, count falls in cycle 9, next pick
+       in cycle 10, so 8 cycles for a flit that bypasses the RAM. At R = 1 a
        lone stream passes through the RAM, which adds a cycle.
-     - ``XP_CREDIT_LIMIT``, 1 to 128, at least 8 for full rate at R = 1
+     - ``XP_CREDIT_LIMIT``, 1 to 128, at least 9 for full rate at R = 1
    * - Column
      - grant in g, flit on the port in g+2, credit back after the partner's
        delay D, grant with that credit in g+D+4
@@ -533,9 +544,11 @@ chains and 1 is the ``reg_clk`` chain.
      - 999
 
 At the built depth, R = 1, the 12 chains of a partition hold 657 or 658
-flip-flops each. At R = 3 they would be full. The top holds about 4,900
-``clk`` flip-flops, about 445 per chain, and 81 ``reg_clk`` flip-flops on its
-one ``reg_clk`` chain.
+flip-flops each. At R = 3 they would be full. Counted from the RTL, the top
+holds about 6,000 ``clk`` flip-flops, about 546 per chain, and 81 ``reg_clk``
+flip-flops on its one ``reg_clk`` chain. The second row bus stage added 1,088
+of them (1,024 data bits and 64 write enables), and the room flags of the
+input schedulers added 64.
 
 Clock gating
 ------------
@@ -544,7 +557,8 @@ Wide registers that load under an enable sit behind a ``clock_gate``: the two
 staging places and the R read-ahead places of every crosspoint, the entry
 register of every row in a partition, and the row input and row bus registers
 at the top. The first synthesis kept 58 gates per partition at R = 1 (74 at
-R = 2) and 16 at the top. Their test enable is ``scan_en``. The wrapper
+R = 2) and 16 at the top. The second row bus stage adds one gate per row,
+which makes 24 at the top. Their test enable is ``scan_en``. The wrapper
 instantiates the RVT cell ``ICGx1_ASAP7_75t_R``, and the clock tree stage swaps
 every gate for its SLVT version of the same footprint, because the tree of a
 partition has no room for RVT delay.
@@ -582,7 +596,7 @@ The west column holds the row ports (row 0 to the north), the row input
 registers, the 16 ``fakeregfile_128x64`` (8.36 by 33.6 um, pins toward the
 schedulers) and the input schedulers. The north strip carries the row bus east
 to the north edge of each partition and the credits back west, and holds the
-register port and the register file.
+second row bus register, the register port and the register file.
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -677,9 +691,10 @@ clock slew and a 4 fF load.
 
 The longest planned wires are the row bus and the credit return, each about
 1,050 um from the row 7 register to ``u_pair3``, and the column multiplexer
-(380 um), and each is given a whole cycle. With strong RVT repeaters every
-140 um on M6 at SS, a repeated wire costs about 0.48 ps/um, so the row bus
-takes about 500 ps of its 704 ps.
+(380 um). The credit return and the column multiplexer are each given a whole
+cycle, and the row bus two. With strong RVT repeaters every 140 um on M6 at
+SS, a repeated wire costs about 0.48 ps/um, so 1,050 um takes about 500 ps of
+the 704 ps.
 
 The top's port budgets come from the requirements: 470 ps at the row ports,
 375 ps at the column ports and 2.0 ns at the register port. The partition's
@@ -697,8 +712,8 @@ budgets split the cycle between the levels. Each budget is the part of the
      - Left inside the partition
    * - ``row_data``, ``row_write`` (in)
      - 600 ps
-     - the row bus register's clock to output and up to 1,050 um of
-       repeated wire across the north strip, about 550 ps
+     - the second row bus register's clock to output and its repeated wire
+       to the north edge of the partition
      - 311 ps for a pin buffer, up to 60 um and the entry register's setup
    * - ``cfg_row_mask``, ``cfg_col_limit`` (in)
      - 300 ps
@@ -740,17 +755,36 @@ within the same cycle, which is why the top keeps only 300 ps for it. At
 output, so the register file must be placed near the middle of the north
 strip, within about 400 um of the north edge of every partition.
 
-Note that at 0.48 ps/um the worst row bus run, row 7 to ``u_pair3``, comes to
-about 610 ps with its clock to output, just over the 600 ps budget, while the
-constraints assume about 550 ps. The first routed top decides between the two,
-and if the row bus misses, it gets the spare pipeline stage.
-
 Paths that rest on the SRAM views are estimates: the row buffer read (218 ps
-after the edge, plus a 10% derate for a typical-only view) into the row bus
-register leaves about 450 ps. The crosspoint read into the column multiplexer
-at R = 1 and 2 (240 ps, 380 um of wire and an 8:1 multiplexer) leaves about
-200 ps. The pick-to-RAM path at R = 1 (380 um to the scheduler, the pick, and
-380 um back to the RAM enable with 55 ps of setup) leaves about 195 ps.
+after the edge, plus a 10% derate for a typical-only view) into the first row
+bus register leaves about 450 ps. The crosspoint read into the column
+multiplexer at R = 1 and 2 (240 ps, 380 um of wire and an 8:1 multiplexer)
+leaves about 200 ps. The pick-to-RAM path at R = 1 (380 um to the scheduler,
+the pick, and 380 um back to the RAM enable with 55 ps of setup) leaves about
+195 ps.
+
+Row bus stage
+~~~~~~~~~~~~~
+
+At 0.48 ps/um the worst row bus run, row 7 to ``u_pair3``, comes to about
+610 ps with its clock to output, already over the 600 ps budget. Each row bus
+wire also feeds all four partitions, while each of the 64 credit wires has one
+destination. The first top layouts missed the single-cycle row bus to
+``u_pair3`` by up to 830 ps, so the row bus now takes the spare pipeline stage.
+Its first register stays beside the row buffers, and the second is placed
+along the north strip. The 1,050 um are thus split between two cycles, and
+the 600 ps at the partition covers only the wire from the second stage. The
+credit return keeps its single cycle, because a stage there would bring slot
+reuse to its limit of 4 cycles.
+
+The same layouts missed by about 110 ps on the register file's counters and
+on the row buffer read address. The events that the counters count (flits
+accepted, dropped and sent) arrive late from across the tile, so each counter
+only selects between sums made from local flops (the counter plus one and the
+written value plus one). The read address follows the pick, which now starts
+from the registered room flag instead of a compare with the limit register
+(Pick, under Pipeline and fixed timings). Neither change alters what you see
+at the ports.
 
 Cell mix and stage margins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -951,7 +985,7 @@ figures below.
      - 100%
    * - ``workload``
      - latency through an empty tile
-     - 8 cycles
+     - 9 cycles
    * - ``workload``
      - row credit after arrival
      - 3 cycles
@@ -959,7 +993,7 @@ figures below.
      - slot reuse after a grant
      - 3 cycles
    * - ``slot_reuse``
-     - row 3 to column 6 at ``XP_CREDIT_LIMIT`` 8
+     - row 3 to column 6 at ``XP_CREDIT_LIMIT`` 9
      - 200 flits in 200 cycles
    * - ``contention``
      - two rows on one column, and two rows on every column
@@ -980,8 +1014,12 @@ The protocol models have been run and pass. Both levels have been synthesized
 once (First synthesis and the read-ahead depth), which set R = 1. A first
 layout of the top showed the register port's ``reg_clk`` to ``clk`` paths
 missing their 941 ps bound through the register file's read multiplexer, and
-the ``clk`` half now captures the request before the access. That layout is
-not recorded as a run, and the crossing has not been timed again since. No
-clock tree, routing or sign-off run of either level has been recorded yet, so
-every area, wire delay and clock figure on this page is planned, and the
-figures that rest on the SRAM views are estimates.
+the ``clk`` half now captures the request before the access. The first top
+layouts also missed on the row bus, the counters and the row buffer read
+address, which brought in the second row bus stage, the counter selects and
+the registered room flag (Row bus stage). These layouts are not recorded as
+runs, and neither the crossing nor these paths have been timed again since.
+No synthesis of the changed top has been recorded either. No clock tree,
+routing or sign-off run of either level has been recorded yet, so every area,
+wire delay and clock figure on this page is planned, and the figures that rest
+on the SRAM views are estimates.

@@ -12,6 +12,8 @@ module input_scheduler (
     output reg  [6:0] read_address,
     output reg        credit_valid,
     output reg  [2:0] credit_queue,
+    output reg        picked_valid,
+    output reg  [2:0] picked_queue,
     output reg  [3:0] credit_errors
 );
 
@@ -118,6 +120,7 @@ module input_scheduler (
     end
 
     // Register the row credit of the picked queue
+    // The port copy sits at the west edge, and a second copy beside the row bus decodes the write enables.
     always @(posedge clk) begin
         if (reset) begin
             credit_valid <= 1'b0;
@@ -125,6 +128,16 @@ module input_scheduler (
         end else begin
             credit_valid <= read_enable;
             credit_queue <= read_address[6:4];
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reset) begin
+            picked_valid <= 1'b0;
+            picked_queue <= 3'd0;
+        end else begin
+            picked_valid <= read_enable;
+            picked_queue <= read_address[6:4];
         end
     end
 

@@ -35,9 +35,13 @@ module reg_file (
     wire [7:0]   write_select;
     wire [7:0]   xp_clamped;
     wire [6:0]   col_clamped;
+    reg  [7:0]   sent_taken;
     reg  [7:0]   sent_events;
     reg  [7:0]   col_error_events;
-    reg  [6:0]   error_sum;
+    reg  [6:0]   row_error_sum;
+    reg  [3:0]   column_error_sum;
+    reg  [6:0]   row_errors;
+    reg  [3:0]   column_errors;
     reg  [6:0]   error_increment;
     reg  [31:0]  credit_errors;
     wire [255:0] accepted_counts;
@@ -143,29 +147,41 @@ module reg_file (
     end
 
     // Register column events, which arrive from the far partitions
+    // col_valid leaves the partitions at the south edge, so it takes two stages to reach the counters.
     always @(posedge clk) begin
         if (reset) begin
+            sent_taken <= 8'd0;
             sent_events <= 8'd0;
             col_error_events <= 8'd0;
         end else begin
-            sent_events <= col_valid;
+            sent_taken <= col_valid;
+            sent_events <= sent_taken;
             col_error_events <= col_credit_error;
         end
     end
 
-    // Sum all credit errors of a cycle, then add them one cycle later
+    // Sum all credit errors of a cycle in two steps, then add them to the count
+    // The crosspoint errors come from the west column and the column errors from the partitions' north edges, so
+    // each group is summed where it arrives and registered before the two meet.
     always @(*) begin
-        error_sum = 7'd0;
+        row_error_sum = 7'd0;
+        column_error_sum = 4'd0;
         for (row = 0; row < 8; row = row + 1) begin
-            error_sum = error_sum + {3'd0, xp_credit_errors[4*row +: 4]} + {6'd0, col_error_events[row]};
+            row_error_sum = row_error_sum + {3'd0, xp_credit_errors[4*row +: 4]};
+            column_error_sum = column_error_sum + {3'd0, col_error_events[row]};
         end
     end
 
     always @(posedge clk) begin
-        if (reset)
+        if (reset) begin
+            row_errors <= 7'd0;
+            column_errors <= 4'd0;
             error_increment <= 7'd0;
-        else
-            error_increment <= error_sum;
+        end else begin
+            row_errors <= row_error_sum;
+            column_errors <= column_error_sum;
+            error_increment <= row_errors + {3'd0, column_errors};
+        end
     end
 
     always @(posedge clk) begin

@@ -44,6 +44,8 @@ module xbar_tile (
     wire [63:0]   col_mask;
     wire [7:0]    xp_limit_next;
     wire [55:0]   col_limit;
+    wire [7:0]    picked_valid;
+    wire [23:0]   picked_queue;
     wire          request_level;
     wire          request_write;
     wire [7:0]    request_address;
@@ -117,6 +119,8 @@ module xbar_tile (
                 .read_address (read_address),
                 .credit_valid (row_credit_valid[row]),
                 .credit_queue (row_credit_queue[3*row +: 3]),
+                .picked_valid (picked_valid[row]),
+                .picked_queue (picked_queue[3*row +: 3]),
                 .credit_errors(xp_credit_errors[4*row +: 4])
             );
         end
@@ -127,8 +131,8 @@ module xbar_tile (
         .clk        (clk),
         .reset      (core_reset),
         .scan_en    (scan_en),
-        .read_valid (row_credit_valid),
-        .read_queue (row_credit_queue),
+        .read_valid (picked_valid),
+        .read_queue (picked_queue),
         .buffer_data(buffer_data),
         .bus_data   (bus_data),
         .bus_write  (bus_write)

@@ -42,6 +42,9 @@ proc read_constraints {} {
   global build sdc_file free_ports
   read_sdc $sdc_file
   unset_case_analysis [get_ports $free_ports]
+  # Bound their paths loosely, because every mode of sign-off holds them constant, and keep their slew and load
+  # repairs and their endpoints constrained.
+  set_max_delay 5000 -from [get_ports $free_ports]
   source $build/tech/rc.tcl
 }
 

@@ -11,6 +11,69 @@ foreach {layer adjustment} $layer_adjustments {
 set_dont_use $tech(dont_use)
 run_hook place_settings
 
+# Fence registers where their loads are
+# A flop that drives all four partitions from one net sits in the middle of the north strip. A flop that serves
+# one partition's or one port's pins sits beside them, in a small box on the side that the box names.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set fences {}
+if {[info exists repeater_region]} {
+  lappend fences [list repeaters $repeater_cells $repeater_region]
+}
+if {[info exists reset_region]} {
+  lappend fences [list reset $reset_cells $reset_region]
+}
+if {[info exists pinned_groups]} {
+  foreach {name prefixes anchor side width height} $pinned_groups {
+    if {[string first / $anchor] > 0} {
+      set slash [string last / $anchor]
+      set iterm [[$block findInst [string range $anchor 0 [expr {$slash - 1}]]] findITerm [string range $anchor [expr {$slash + 1}] end]]
+      lassign [$iterm getAvgXY] found x y
+    } else {
+      set box [[lindex [[$block findBTerm $anchor] getBPins] 0] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set x [expr {$x / double($dbu)}]
+    set y [expr {$y / double($dbu)}]
+    switch $side {
+      above {set box [list [expr {$x - $width / 2}] [expr {$y + 2}] [expr {$x + $width / 2}] [expr {$y + 2 + $height}]]}
+      below {set box [list [expr {$x - $width / 2}] [expr {$y - 2 - $height}] [expr {$x + $width / 2}] [expr {$y - 2}]]}
+      right {set box [list [expr {$x + $clearance}] [expr {$y - $height / 2}] [expr {$x + $clearance + $width}] [expr {$y + $height / 2}]]}
+    }
+    lappend fences [list $name $prefixes $box]
+  }
+}
+foreach fence $fences {
+  lassign $fence name prefixes box
+  lassign $box x0 y0 x1 y1
+  set x0 [expr {max($x0, [$core xMin] / double($dbu))}]
+  set y0 [expr {max($y0, [$core yMin] / double($dbu))}]
+  set x1 [expr {min($x1, [$core xMax] / double($dbu))}]
+  set y1 [expr {min($y1, [$core yMax] / double($dbu))}]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  set fenced 0
+  foreach inst [$block getInsts] {
+    set plain [string map {\\ {}} [$inst getName]]
+    foreach prefix $prefixes {
+      if {[string match $prefix $plain]} {
+        $group addInst $inst
+        incr fenced
+        break
+      }
+    }
+  }
+  if {$fenced == 0} {
+    error "place: fence $name holds no cell"
+  }
+  puts [format "place: fenced %d cells in %s at %.1f %.1f %.1f %.1f" $fenced $name $x0 $y0 $x1 $y1]
+}
+
 # Spread the cells
 global_placement -timing_driven -density $place_density
 

@@ -35,6 +35,7 @@
       "rtl/row_buffer.v",
       "rtl/input_scheduler.v",
       "rtl/row_bus.v",
+      "rtl/row_bus_repeater.v",
       "rtl/credit_return.v",
       "rtl/xbar_tile.v",
       "model/xbar_tile_model.sv",

@@ -36,6 +36,7 @@ module reg_file (
     wire [7:0]   xp_clamped;
     wire [6:0]   col_clamped;
     reg  [7:0]   sent_taken;
+    reg  [7:0]   sent_carried;
     reg  [7:0]   sent_events;
     reg  [7:0]   col_error_events;
     reg  [6:0]   row_error_sum;
@@ -147,15 +148,17 @@ module reg_file (
     end
 
     // Register column events, which arrive from the far partitions
-    // col_valid leaves the partitions at the south edge, so it takes two stages to reach the counters.
+    // col_valid leaves the partitions at the south edge, so it takes three stages to reach the counters.
     always @(posedge clk) begin
         if (reset) begin
             sent_taken <= 8'd0;
+            sent_carried <= 8'd0;
             sent_events <= 8'd0;
             col_error_events <= 8'd0;
         end else begin
             sent_taken <= col_valid;
-            sent_events <= sent_taken;
+            sent_carried <= sent_taken;
+            sent_events <= sent_carried;
             col_error_events <= col_credit_error;
         end
     end

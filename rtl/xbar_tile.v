@@ -152,6 +152,26 @@ module xbar_tile (
         end
     endgenerate
 
+    // Repeat the row bus above each partition
+    // The bus takes two cycles across the north strip, the spare stage that the plan keeps for the row bus. Each
+    // partition has its own second stage, so that the long wires run once along the strip and drop straight in.
+    wire [4095:0] repeated_data;
+    wire [63:0]   repeated_write;
+
+    generate
+        for (pair = 0; pair < 4; pair = pair + 1) begin : g_repeater
+            row_bus_repeater u_repeater (
+                .clk       (clk),
+                .reset     (core_reset),
+                .scan_en   (scan_en),
+                .bus_data  (bus_data),
+                .bus_write (pair_write[16*pair +: 16]),
+                .pair_data (repeated_data[1024*pair +: 1024]),
+                .pair_write(repeated_write[16*pair +: 16])
+            );
+        end
+    endgenerate
+
     // Register crosspoint credits beside the input schedulers
     credit_return u_credit_return (
         .clk        (clk),
@@ -223,8 +243,8 @@ module xbar_tile (
         .test_mode       (test_mode),
         .scan_in         (scan_in[11:0]),
         .scan_out        (scan_out[11:0]),
-        .row_data        (bus_data),
-        .row_write       (pair_write[15:0]),
+        .row_data        (repeated_data[1023:0]),
+        .row_write       (repeated_write[15:0]),
         .xp_credit       (pair_credit[15:0]),
         .cfg_row_mask    (col_mask[15:0]),
         .cfg_col_limit   (col_limit[13:0]),
@@ -241,8 +261,8 @@ module xbar_tile (
         .test_mode       (test_mode),
         .scan_in         (scan_in[23:12]),
         .scan_out        (scan_out[23:12]),
-        .row_data        (bus_data),
-        .row_write       (pair_write[31:16]),
+        .row_data        (repeated_data[2047:1024]),
+        .row_write       (repeated_write[31:16]),
         .xp_credit       (pair_credit[31:16]),
         .cfg_row_mask    (col_mask[31:16]),
         .cfg_col_limit   (col_limit[27:14]),
@@ -259,8 +279,8 @@ module xbar_tile (
         .test_mode       (test_mode),
         .scan_in         (scan_in[35:24]),
         .scan_out        (scan_out[35:24]),
-        .row_data        (bus_data),
-        .row_write       (pair_write[47:32]),
+        .row_data        (repeated_data[3071:2048]),
+        .row_write       (repeated_write[47:32]),
         .xp_credit       (pair_credit[47:32]),
         .cfg_row_mask    (col_mask[47:32]),
         .cfg_col_limit   (col_limit[41:28]),
@@ -277,8 +297,8 @@ module xbar_tile (
         .test_mode       (test_mode),
         .scan_in         (scan_in[47:36]),
         .scan_out        (scan_out[47:36]),
-        .row_data        (bus_data),
-        .row_write       (pair_write[63:48]),
+        .row_data        (repeated_data[4095:3072]),
+        .row_write       (repeated_write[63:48]),
         .xp_credit       (pair_credit[63:48]),
         .cfg_row_mask    (col_mask[63:48]),
         .cfg_col_limit   (col_limit[55:42]),

@@ -80,35 +80,29 @@ set partition_connects {
 }
 
 # Placement
-# The second row bus stage and the partitions' reset stage drive all four partitions from one net each, so they are
-# fenced in the middle of the north strip, where the farthest partition pin is about 330 um away.
-set repeater_region {330 408 480 476}
-set repeater_cells {u_row_bus.g_row*.repeated* u_row_bus.g_row*.u_repeat_gate* u_row_bus.bus_write* u_reset.reset_stage*}
-# The top's own reset stage drives every top register, most of them in the west column and the north strip.
+# Each partition's second row bus stage, masks and limits sit in a band right above it, so that their wires drop
+# straight in. The partitions' reset stage drives all four and sits in the middle of the north strip. The top's own
+# reset stage drives every top register, most of them in the west column and the north strip.
+set repeater_region {430 466 450 476}
+set repeater_cells {u_reset.reset_stage*}
 set reset_region {100 404 130 420}
 set reset_cells {u_reset.top_stage*}
 
 # Registers beside the pins they serve
-# Masks and limits sit above their partition, because the output schedulers take them in the same cycle. The row
-# credit registers sit beside their west edge ports, and the first stage of each column's sent event beside its
-# col_valid pin at the south edge.
+# Boxes beside west edge ports clear the two columns of row buffer memories, and a band above a partition is as
+# wide as the partition less the margin given.
 set pinned_groups {}
-# Boxes beside west edge ports clear the two columns of row buffer memories.
 set clearance 30
 for {set pair 0} {$pair < 4} {incr pair} {
-  set prefixes {}
+  set prefixes [list "g_repeater\\\[$pair\\\].u_repeater.*"]
   foreach unit [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
     lappend prefixes "u_reg_file.g_unit\\\[$unit\\\].col_limit_value*" "u_reg_file.g_unit\\\[$unit\\\].col_mask_value*"
   }
-  lappend pinned_groups config_$pair $prefixes "u_pair$pair/cfg_col_limit\[0\]" above 30 8
+  lappend pinned_groups pair_$pair $prefixes u_pair$pair above 16 60
 }
 for {set row 0} {$row < 8} {incr row} {
   set prefixes [list "g_row\\\[$row\\\].u_scheduler.credit_valid*" "g_row\\\[$row\\\].u_scheduler.credit_queue*"]
   lappend pinned_groups row_credit_$row $prefixes "row_credit_valid\[$row\]" right 8 8
-}
-for {set column 0} {$column < 8} {incr column} {
-  set pin "u_pair[expr {$column / 2}]/col_valid\[[expr {$column % 2}]\]"
-  lappend pinned_groups sent_$column [list "u_reg_file.sent_taken\\\[$column\\\]*"] $pin below 6 5
 }
 # The credit return and the column results that cross a partition run on M6 and M7. The row bus is left to
 # the router, because on M6 alone it overflowed the north strip at global route.

@@ -26,7 +26,13 @@ if {[info exists reset_region]} {
 }
 if {[info exists pinned_groups]} {
   foreach {name prefixes anchor side width height} $pinned_groups {
-    if {[string first / $anchor] > 0} {
+    set anchored [$block findInst $anchor]
+    if {$anchored ne "NULL"} {
+      set box [$anchored getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [$box yMax]
+      set width [expr {([$box xMax] - [$box xMin]) / double($dbu) - $width}]
+    } elseif {[string first / $anchor] > 0} {
       set slash [string last / $anchor]
       set iterm [[$block findInst [string range $anchor 0 [expr {$slash - 1}]]] findITerm [string range $anchor [expr {$slash + 1}] end]]
       lassign [$iterm getAvgXY] found x y

@@ -80,25 +80,25 @@ set partition_connects {
 }
 
 # Placement
-# Each partition's second row bus stage, masks and limits sit in a band right above it, so that their wires drop
-# straight in. The partitions' reset stage drives all four and sits in the middle of the north strip. The top's own
-# reset stage drives every top register, most of them in the west column and the north strip.
+# Each partition's masks and limits sit right above it, because its output schedulers take them in the same cycle.
+# The partitions' reset stage drives all four and sits in the middle of the north strip. The top's own reset stage
+# drives every top register, most of them in the west column and the north strip. Each partition's second row bus
+# stage is left to timing-driven placement, because fencing it in a band above the partition crowded the strip.
 set repeater_region {430 466 450 476}
 set repeater_cells {u_reset.reset_stage*}
 set reset_region {100 404 130 420}
 set reset_cells {u_reset.top_stage*}
 
 # Registers beside the pins they serve
-# Boxes beside west edge ports clear the two columns of row buffer memories, and a band above a partition is as
-# wide as the partition less the margin given.
+# Boxes beside west edge ports clear the two columns of row buffer memories.
 set pinned_groups {}
 set clearance 30
 for {set pair 0} {$pair < 4} {incr pair} {
-  set prefixes [list "g_repeater\\\[$pair\\\].u_repeater.*"]
+  set prefixes {}
   foreach unit [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
     lappend prefixes "u_reg_file.g_unit\\\[$unit\\\].col_limit_value*" "u_reg_file.g_unit\\\[$unit\\\].col_mask_value*"
   }
-  lappend pinned_groups pair_$pair $prefixes u_pair$pair above 16 60
+  lappend pinned_groups config_$pair $prefixes "u_pair$pair/cfg_col_limit\[0\]" above 30 8
 }
 for {set row 0} {$row < 8} {incr row} {
   set prefixes [list "g_row\\\[$row\\\].u_scheduler.credit_valid*" "g_row\\\[$row\\\].u_scheduler.credit_queue*"]

@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.SECONDARY:
+.PRECIOUS: $(BUILD_ROOT)/%/netlists/3_place.v
 
 BUILD_ROOT ?= build
 THREADS ?= 8
@@ -38,7 +38,7 @@ endef
 define LEVEL_RULES
 $(B)/$(1)/stamps/tech.sum: FORCE
 	$(HASH) $$@ flow/tech/make_tech.tcl FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) \
-		$(if $(filter xbar_tile,$(1)),$(wildcard $(B)/column_pair/views/column_pair.lef))
+		$(if $(filter xbar_tile,$(1)),$(wildcard $(B)/column_pair/views/column_pair*))
 $(B)/$(1)/tech/tech.tcl: $(B)/$(1)/stamps/tech.sum
 	tclsh flow/tech/make_tech.tcl $(1) $(B)/$(1)/tech
 
@@ -91,6 +91,11 @@ model:
 signoff: xbar_tile
 	signoff run signoff/column_pair.toml
 	signoff run signoff/xbar_tile.toml
+
+# Layout picture of the finished level
+picture-%: $(B)/%/8_finish.odb
+	BUILD=$(B)/$* STAGE=8_finish RESOLUTION=$(or $(RESOLUTION),0.5) QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -exit flow/scripts/picture.tcl
 
 # Checks on a placed level
 check-placed-%: $(B)/%/3_place.odb

@@ -1,4 +1,4 @@
-include = "signoff/xbar_tile.limits.toml"
+include = ["signoff/xbar_tile.limits.toml", "signoff/xbar_tile.power.toml"]
 design = "designs/xbar_tile.json"
 patience = 4
 

@@ -17,7 +17,7 @@ HASH := scripts/input_hash.sh
 RTL := $(sort $(wildcard rtl/*.v rtl/*.vh))
 FORCE:
 
-.PHONY: all ci test sim read-ahead model signoff views handoff clean \
+.PHONY: all ci test sim read-ahead model signoff checks views handoff clean \
 	$(foreach level,$(LEVELS),$(level) $(addprefix $(level)-,synth $(STAGES)))
 
 all: xbar_tile
@@ -75,7 +75,12 @@ $(B)/column_pair/views/column_pair.lef: $(B)/column_pair/8_finish.odb flow/scrip
 
 column_pair: $(B)/column_pair/views/column_pair.lef
 xbar_tile: column_pair $(B)/xbar_tile/8_finish.odb
+# Hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC
 views handoff: xbar_tile
+	mkdir -p $(B)/handoff
+	cp $(foreach level,$(LEVELS),$(B)/$(level)/final/$(level).gds $(B)/$(level)/final/$(level).v $(B)/$(level)/final/$(level)_*.spef) \
+		$(B)/column_pair/views/column_pair.lef $(B)/column_pair/views/column_pair_*.lib $(wildcard constraints/*.sdc) $(B)/handoff/
+	@echo "handoff: views in $(B)/handoff"
 
 # Simulation
 sim:
@@ -87,10 +92,27 @@ read-ahead:
 model:
 	bash model/murphi/run.sh
 
-# Sign-off of both levels, partition first
+# Sign-off of both levels, partition first, then the own checks
 signoff: xbar_tile
-	signoff run signoff/column_pair.toml
-	signoff run signoff/xbar_tile.toml
+	signoff run signoff/column_pair.toml -j $(THREADS)
+	signoff run signoff/xbar_tile.toml -j $(THREADS)
+	$(MAKE) checks
+
+# Own checks of the targets that sign-off does not measure
+FLAT = TOP_NETLIST=$(B)/xbar_tile/final/xbar_tile.v TOP_SPEF=$(B)/xbar_tile/final/xbar_tile_slow.spef \
+	PAIR_NETLIST=$(B)/column_pair/final/column_pair.v PAIR_SPEF=$(B)/column_pair/final/column_pair_slow.spef
+checks:
+	DB=$(B)/column_pair/3_place.odb $(call PNR,column_pair,scripts/check_floorplan.tcl)
+	DB=$(B)/xbar_tile/3_place.odb $(call PNR,xbar_tile,scripts/check_floorplan.tcl)
+	DB=$(B)/column_pair/8_finish.odb $(call PNR,column_pair,scripts/check_slvt.tcl)
+	DB=$(B)/xbar_tile/8_finish.odb $(call PNR,xbar_tile,scripts/check_slvt.tcl)
+	$(FLAT) $(call PNR,xbar_tile,scripts/check_clock.tcl)
+	DB=$(B)/xbar_tile/8_finish.odb SPEF=$(B)/xbar_tile/final/xbar_tile_slow.spef $(call PNR,xbar_tile,scripts/check_rc_fit.tcl)
+	tclsh scripts/check_margins.tcl column_pair $(B)/column_pair $(B)/signoff/column_pair/report.json
+	tclsh scripts/check_margins.tcl xbar_tile $(B)/xbar_tile $(B)/signoff/xbar_tile/report.json
+	python3 scripts/check_ir_split.py $(B)/signoff/xbar_tile/report.json $(B)/signoff/column_pair/report.json
+	bash scripts/scan_shift_sim.sh xbar_tile $(B)/xbar_tile/final/xbar_tile.v $(B)/column_pair/final/column_pair.v
+	bash tools/four_state_sim.sh
 
 # Layout picture of the finished level
 picture-%: $(B)/%/8_finish.odb

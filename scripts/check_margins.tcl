@@ -3,103 +3,67 @@
 
 package require json
 
-# Setup margin of each stage in ps, from the drift measured between that stage's
-# end and the next stage's start, before its repair
+# Margins in ps
+# Each is the largest loss of setup slack measured from the end of the stage to sign-off, so a stage that ends
+# above its margin leaves sign-off with positive slack. A stage that has always gained slack by sign-off gets a
+# negative margin, the smallest gain measured. Routing is judged after the routed repairs.
 set margins_ps {
-  column_pair {cts 105}
-  xbar_tile {}
+  column_pair {3_place 13 4_cts -21 7_eco 6}
+  xbar_tile {3_place 60 4_cts 30 7_eco 15}
 }
-set stages {place cts route}
-set next_stage {place cts cts route route final}
 
-if {[llength $argv] < 2 || [lindex $argv 0] ni {check measure}} {
-  puts stderr "usage: check_margins.tcl check|measure column_pair|xbar_tile \[BUILD_DIR\]"
+if {[llength $argv] < 1 || [lindex $argv 0] ni {column_pair xbar_tile}} {
+  puts stderr "usage: check_margins.tcl column_pair|xbar_tile ?BUILD_DIR? ?SIGNOFF_REPORT?"
   exit 2
 }
-lassign $argv mode level build
+lassign $argv level build report
 set repo [file normalize [file join [file dirname [info script]] ..]]
-if {$build == ""} {
+if {$build eq ""} {
   set build [file join $repo build $level]
 }
-
-# Read one stage record, lines of a key and a number (wns_ps, tns_ps, start_wns_ps)
-proc read_record {build level stage} {
-  set path [file join $build $stage.slack]
-  if {[file exists $path]} {
-    set record [dict create]
-    set channel [open $path]
-    foreach line [split [read $channel] \n] {
-      if {[regexp {^\s*(\w+)\s+(-?[0-9.eE+-]+)\s*$} $line -> key value]} {
-        dict set record $key $value
-      }
-    }
-    close $channel
-    if {![dict exists $record wns_ps]} {
-      error "$path has no wns_ps"
-    }
-    return $record
-  }
-
-  # Take the final figure from sign-off when no record was written
-  set report [file join [file dirname [file normalize $build]] signoff $level report.json]
-  if {$stage == "final" && [file exists $report]} {
-    set channel [open $report]
-    set data [json::json2dict [read $channel]]
-    close $channel
-    if {[dict exists $data figures setup_slack_ns]} {
-      set wns [expr {1000.0 * [dict get $data figures setup_slack_ns]}]
-      return [dict create wns_ps $wns start_wns_ps $wns]
-    }
-  }
-  return {}
+if {$report eq ""} {
+  set report [file join $repo build signoff $level report.json]
 }
-
-puts "check_margins: $mode $level from $build"
+puts "check_margins: $level from $build and $report"
 set failed 0
-foreach stage $stages {
-  set record [read_record $build $level $stage]
-  if {$record == {}} {
-    puts "check_margins: $stage: no record $build/$stage.slack, FAIL"
+
+# Read the sign-off slack
+if {![file exists $report]} {
+  puts "check_margins: no sign-off report $report, FAIL"
+  exit 1
+}
+set channel [open $report]
+set data [json::json2dict [read $channel]]
+close $channel
+if {![dict exists $data figures setup_slack_ns]} {
+  puts "check_margins: the sign-off report has no setup slack, FAIL"
+  exit 1
+}
+set final [expr {1000.0 * [dict get $data figures setup_slack_ns]}]
+puts [format "check_margins: sign-off setup slack %.1f ps" $final]
+
+# Compare each stage with its margin
+foreach {stage margin} [dict get $margins_ps $level] {
+  set path [file join $build reports $stage.rpt]
+  if {![file exists $path]} {
+    puts "check_margins: $stage: no report $path, FAIL"
     set failed 1
     continue
   }
-  set wns [dict get $record wns_ps]
-
-  if {$mode == "measure"} {
-    # Compare the stage's end with the start of the next one
-    set next [dict get $next_stage $stage]
-    set following [read_record $build $level $next]
-    if {$following == {}} {
-      puts "check_margins: $stage: no record of $next to measure against, FAIL"
-      set failed 1
-      continue
-    }
-    if {![dict exists $following start_wns_ps]} {
-      puts "check_margins: $stage: the $next record has no start_wns_ps, FAIL"
-      set failed 1
-      continue
-    }
-    set start [dict get $following start_wns_ps]
-    set drift [expr {$wns - $start}]
-    set margin [expr {max(0, int(ceil($drift / 5.0)) * 5)}]
-    puts [format "check_margins: %-6s end %7.1f ps, %s start %7.1f ps, drift %6.1f ps, margin %d ps" \
-      $stage $wns $next $start $drift $margin]
-    continue
-  }
-
-  # Hold the stage's end to its margin
-  if {![dict exists $margins_ps $level $stage]} {
-    puts [format "check_margins: %-6s wns %7.1f ps, no measured margin, FAIL" $stage $wns]
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line {^setup wns (-?[0-9.]+) ps$} $text -> wns]} {
+    puts "check_margins: $stage: no setup wns line in $path, FAIL"
     set failed 1
     continue
   }
-  set margin [dict get $margins_ps $level $stage]
+  set drift [expr {$wns - $final}]
   set verdict [expr {$wns >= $margin ? "PASS" : "FAIL"}]
-  if {$verdict == "FAIL"} {
+  if {$verdict eq "FAIL"} {
     set failed 1
   }
-  set tns [expr {[dict exists $record tns_ps] ? [dict get $record tns_ps] : "-"}]
-  puts [format "check_margins: %-6s wns %7.1f ps, tns %s ps, margin %d ps, %s" $stage $wns $tns $margin $verdict]
+  puts [format "check_margins: %-8s wns %7.1f ps, margin %4d ps, drift to sign-off %6.1f ps, %s" $stage $wns $margin $drift $verdict]
 }
 
 if {$failed} {

@@ -1010,16 +1010,15 @@ synthesized or routed netlist.
 Status
 ------
 
-The protocol models have been run and pass. Both levels have been synthesized
-once (First synthesis and the read-ahead depth), which set R = 1. A first
-layout of the top showed the register port's ``reg_clk`` to ``clk`` paths
-missing their 941 ps bound through the register file's read multiplexer, and
-the ``clk`` half now captures the request before the access. The first top
-layouts also missed on the row bus, the counters and the row buffer read
-address, which brought in the second row bus stage, the counter selects and
-the registered room flag (Row bus stage). These layouts are not recorded as
-runs, and neither the crossing nor these paths have been timed again since.
-No synthesis of the changed top has been recorded either. No clock tree,
-routing or sign-off run of either level has been recorded yet, so every area,
-wire delay and clock figure on this page is planned, and the figures that rest
-on the SRAM views are estimates.
+The protocol models have been run and pass. Both levels have been taken from
+synthesis to GDS at R = 1, and the partition passes the sign-off command on
+its final layout (First full pass of both levels). The top reaches GDS with no
+router violations but misses setup by about 420 ps in the flow's own timing,
+on the register read multiplexer and on the second row bus stage of the far
+partitions. The flat clock insertion is 595.1 ps against 595 ps and the skew
+82 ps against 100 ps. The RC table is still the kit's starting values and does
+not yet fit extraction. RTL freeze has not been declared, because the read
+multiplexer of the register file needs a stage that these runs did not try.
+The outline of the top (777.6 by 486 um, 1.6 to 1) and of the partition
+(152.3 by 384.5 um die) were set from the measured areas of the first
+synthesis. Figures that rest on the SRAM views are estimates.

@@ -1,7 +1,7 @@
 First full pass of both levels
 ==============================
 
-Both levels were built from commit f5090a1 with ``make xbar_tile`` (8 and 10
+Both levels were built from commit 6c3396a with ``make xbar_tile`` (8 and 10
 threads), from synthesis to GDS, and the partition's timing views were
 written one corner a session. The partition then went through the whole
 sign-off, and the top after it.

@@ -1,0 +1,89 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is the flow's
+own figure at SS with 5% OCV after its last stage unless the row says
+sign-off. Overflow is the count of overflowed gcell edges at the last global
+route, DRC the router's violations after the last detailed route, and area
+the standard cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - 1
+     - aab483b
+     - both
+     - synthesis
+     - +2 (partition), +8 (top)
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - 001_first_synthesis
+   * - 2
+     - scripts of 137020a before their commit
+     - column_pair
+     - sign-off, FAIL (slew)
+     - +23.2 (sign-off)
+     - 0
+     - +13.3
+     - 17
+     - 0
+     - 5,820
+     - 002_partition_signoff
+   * - 3
+     - 137020a
+     - column_pair
+     - sign-off, PASS
+     - +25.0 (sign-off)
+     - 0
+     - +13.4
+     - 6
+     - 0
+     - 5,776
+     - 002_partition_signoff
+   * - 4
+     - f5600c4 to 53248c1
+     - xbar_tile
+     - global route
+     - -874
+     - -672,000
+     - +6
+     - 206
+     - 
+     - 9,661
+     - 003_top_first_layouts
+   * - 5
+     - 6c3396a
+     - xbar_tile
+     - GDS
+     - -418.4
+     - -80,216
+     - +10.5
+     - 482
+     - 0
+     - 11,432
+     - 003_top_first_layouts, 004_full_pass
+   * - 6
+     - 6c3396a
+     - column_pair
+     - sign-off, PASS
+     - +16.8 (sign-off)
+     - 0
+     - +11.4
+     - 4
+     - 0
+     - 5,872
+     - 004_full_pass

@@ -1,0 +1,70 @@
+# BUBUP-XBT crossbar tile
+
+`xbar_tile` is the crosspoint-buffered crossbar tile of a 51.2 Tb/s switch plane: eight row inputs and eight
+column outputs of 128-bit flits with credit return, one flit per cycle on every link at 1.0625 GHz (136 Gb/s),
+in the ASAP7 kit. It is built as a top level with the row buffers, input schedulers and register port, and one
+partition, `column_pair`, placed four times, which holds the 16 crosspoints and 2 output schedulers of two
+columns. The chip holds 512 copies of the tile.
+
+![The routed top with its four partitions](doc/images/xbar_tile.png)
+
+The picture shows the routed top, with the partitions along the south edge and the row buffers in the west
+column (`make picture-xbar_tile`, runs 5 and 6 in [runs/](runs/README.rst)).
+
+## Status
+
+The partition `column_pair` is signed off: the sign-off command gives SIGNOFF PASS on its final layout. The
+top `xbar_tile` is not signed off. It is routed to GDS with no router violations, but it misses setup by about
+420 ps on the register read multiplexer and on the second row bus stage of the far partitions, the flat clock
+insertion is 0.1 ps over its limit, and the layer RC table does not yet fit extraction. Each miss is listed with
+its figure in [signoff/pending](signoff/pending). RTL freeze has not been declared. The testbench, coverage,
+mutants, equivalence, gate simulation, scan shift and four-state reset pass at both levels.
+
+## Targets and results
+
+Figures come from commit 6c3396a (runs 5 and 6 in [runs/](runs/README.rst)). Slack is sign-off's, at SS with 5% OCV for setup and at FF
+and SS for hold. Figures that rest on the typical-only SRAM views are estimates.
+
+| Target | Limit | column_pair | xbar_tile |
+|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | PASS | not signed off (the whole run was stopped in DRC) |
+| Setup slack at SS, 941.18 ps clock (sign-off) | 0 ps or more | +16.8 ps | -418 ps (flow's own timing) |
+| Hold slack at FF and SS (sign-off) | 0 ps or more | +11.4 ps | +10.5 ps (flow's own timing) |
+| Throughput, every row and column | 100% | 100% (testbench) | 100% (testbench) |
+| Latency without contention | 12 cycles | | 9 cycles (testbench) |
+| Slot reuse after a grant | 4 cycles | | 3 cycles (testbench) |
+| Clock insertion from the clk pin, flat | 595 ps | | 595.1 ps (own check, flow parasitics) |
+| Clock skew over all registers, flat | 100 ps | 27.8 ps (own registers) | 82.3 ps (own check) |
+| SLVT share of cells | 32% | 9.5% | 27.7% |
+| Static IR drop | 0.6% partition, 1.4% top | 0.50% (estimate) | not judged yet |
+| Partition utilization at start | 52% | 52.0% | |
+| Channels between partitions | 12 um | | 11.8 um |
+| RC fit of the 200 worst top nets | 10% | | 99 of 200 beyond 10% |
+| Stage setup margins (place, clock tree, route) | from measured drift | met | not met (setup open) |
+| Router violations | 0 | 0 | 0 (flow) |
+| Placed cells | about 26,000 and 18,000 planned | 42,387 | 98,341 |
+
+## Using the repository
+
+| Command | What it does |
+|---|---|
+| `make ci` | The test command: function sign-off checks of both levels, the partition through global placement with its checks and equivalence, and early constraint checks of both levels |
+| `make sim` | The testbench's 12 runs in Verilator |
+| `make read-ahead` | The testbench at read-ahead depths 1, 2 and 3 |
+| `make model` | The two Murphi models (outside CI) |
+| `make column_pair`, `make xbar_tile` | Synthesis to GDS and timing views, stage by stage |
+| `make signoff` | Both levels to GDS, then the sign-off command on each |
+| `make picture-LEVEL` | The layout picture of a finished level |
+
+Build output goes to `build/`, which can be a link to a cache folder. A stage is redone only when the content of its
+inputs changes. The project needs the `signoff` command (the sign-off of both levels), Verilator, Yosys, OpenROAD,
+KLayout, Icarus Verilog and the ASAP7 platform under `$FLOW_HOME`. The tools that run synthesis, layout, the
+four-state simulation and equivalence checking, and their versions, are listed in [tools/README.rst](tools/README.rst).
+
+## Documents
+
+- [doc/plan.rst](doc/plan.rst): the specification, with floorplan, clocking, budgets and derivations
+- [doc/interface.rst](doc/interface.rst): ports, registers and link protocols
+- [doc/integration.rst](doc/integration.rst): notes for chip integration
+- [doc/design_review.rst](doc/design_review.rst): review findings and their covering tests
+- [runs/](runs/): the table of runs and a record of each run that decided something

@@ -90,6 +90,25 @@ The own checks on these layouts gave:
      - 16 of 16 PASS
      - 
 
+Sign-off's timing of the top in func mode at SS, from a run of its timing
+group alone after the whole run was stopped in DRC, puts the worst path on the
+credit return rather than on the read multiplexer:
+
+.. code-block:: text
+
+   Endpoint: u_credit_return.row_credit[63]$_DFF_P_
+                     0.0244    0.0008    0.2905 ^ u_pair3/clk (column_pair)
+        1    8.0937    0.0405    0.5505    0.8410 v u_pair3/xp_credit[15] (column_pair)
+                       0.0114    0.0002    1.8259 v u_credit_return.row_credit[63]$_DFF_P_/D
+                                          -0.4170   slack (VIOLATED)
+
+The credit pulse takes almost 1 ns of wire and repeaters from ``u_pair3`` to
+the west column, where the flow's estimate gave it far less. This is the RC
+fit below at work: the flow sizes the repeaters of the long north strip nets
+against estimates of about 40% of their extracted delay. Fitting the layer
+table to extraction is therefore the next step before another repeater or
+stage change.
+
 The flat clock check read the flow's SS parasitics of both levels, not
 sign-off's. The RC fit compares the placement estimates of the kit's layer
 values with extraction: the estimates read the long north strip nets at about

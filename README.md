@@ -15,8 +15,10 @@ column (`make picture-xbar_tile`, runs 5 and 6 in [runs/](runs/README.rst)).
 
 The partition `column_pair` is signed off: the sign-off command gives SIGNOFF PASS on its final layout. The
 top `xbar_tile` is not signed off. It is routed to GDS with no router violations, but it misses setup by about
-420 ps on the register read multiplexer and on the second row bus stage of the far partitions, the flat clock
-insertion is 0.1 ps over its limit, and the layer RC table does not yet fit extraction. Each miss is listed with
+420 ps on the credit return and, in the flow's view, on the register read multiplexer and the second row bus
+stage of the far partitions. The flow sizes the repeaters of these long wires against layer RC estimates of
+about 40% of their extracted delay, so fitting the RC table comes first. The flat clock insertion is 0.1 ps
+over its limit, and the whole sign-off run of the top was stopped in DRC to land this work. Each miss is listed with
 its figure in [signoff/pending](signoff/pending). RTL freeze has not been declared. The testbench, coverage,
 mutants, equivalence, gate simulation, scan shift and four-state reset pass at both levels.
 
@@ -28,7 +30,7 @@ and SS for hold. Figures that rest on the typical-only SRAM views are estimates.
 | Target | Limit | column_pair | xbar_tile |
 |---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | PASS | not signed off (the whole run was stopped in DRC) |
-| Setup slack at SS, 941.18 ps clock (sign-off) | 0 ps or more | +16.8 ps | -418 ps (flow's own timing) |
+| Setup slack at SS, 941.18 ps clock (sign-off) | 0 ps or more | +16.8 ps | -417 ps (sign-off timing alone, func SS) |
 | Hold slack at FF and SS (sign-off) | 0 ps or more | +11.4 ps | +10.5 ps (flow's own timing) |
 | Throughput, every row and column | 100% | 100% (testbench) | 100% (testbench) |
 | Latency without contention | 12 cycles | | 9 cycles (testbench) |

@@ -109,6 +109,15 @@ against estimates of about 40% of their extracted delay. Fitting the layer
 table to extraction is therefore the next step before another repeater or
 stage change.
 
+The same run shows a constraints fault in capture mode at SS (-2.2 ns) and TT
+(-1.9 ns): ``rst_n`` reaches the ``reg_clk`` request flops through the
+test-mode reset path, under the 941 ps bound of the ``clk`` to ``reg_clk``
+crossings, with its 2 ns input delay counted in. The resets must be
+constrained as asynchronous inputs, bounded from the port, rather than with an
+input delay against ``clk``. Func mode holds hold at FF (+10.3 ps) and SS
+(+29.1 ps) with no slew miss; shift mode and the IR check had not finished
+when this record was written.
+
 The flat clock check read the flow's SS parasitics of both levels, not
 sign-off's. The RC fit compares the placement estimates of the kit's layer
 values with extraction: the estimates read the long north strip nets at about

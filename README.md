@@ -18,7 +18,8 @@ top `xbar_tile` is not signed off. It is routed to GDS with no router violations
 420 ps on the credit return and, in the flow's view, on the register read multiplexer and the second row bus
 stage of the far partitions. The flow sizes the repeaters of these long wires against layer RC estimates of
 about 40% of their extracted delay, so fitting the RC table comes first. The flat clock insertion is 0.1 ps
-over its limit, and the whole sign-off run of the top was stopped in DRC to land this work. Each miss is listed with
+over its limit, the reset inputs need asynchronous constraints in capture mode, and the whole sign-off run of
+the top was stopped in DRC to land this work. Each miss is listed with
 its figure in [signoff/pending](signoff/pending). RTL freeze has not been declared. The testbench, coverage,
 mutants, equivalence, gate simulation, scan shift and four-state reset pass at both levels.
 

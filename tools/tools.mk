@@ -16,6 +16,10 @@ SYNTH = env BUILD=$(BUILD_ROOT)/$(1) THREADS=$(THREADS) bash -o pipefail -c '\
 # $(call PNR,LEVEL,SCRIPT) runs a stage script in the router with LEVEL, BUILD (the level's folder) and THREADS.
 PNR = env LEVEL=$(1) BUILD=$(BUILD_ROOT)/$(1) THREADS=$(THREADS) \
 	laypnr -threads $(THREADS) -no_init -no_splash -log $(BUILD_ROOT)/$(1)/$(basename $(notdir $(2))).log -exit $(2)
+# $(call PNR_LOG,LEVEL,SCRIPT,LOG,THREADS) is the same with the log named, so that runs of one script can go side by
+# side, and with a thread count of its own where one is given.
+PNR_LOG = env LEVEL=$(1) BUILD=$(BUILD_ROOT)/$(1) THREADS=$(or $(4),$(THREADS)) \
+	laypnr -threads $(or $(4),$(THREADS)) -no_init -no_splash -log $(BUILD_ROOT)/$(1)/$(3).log -exit $(2)
 
 # Equivalence of a netlist with the RTL
 # $(call EQUIV,LEVEL,NETLIST,DEFINES) writes the reference and the job into BUILD_ROOT/LEVEL/equiv and runs it

@@ -202,65 +202,97 @@ dict for {domain flops} $domains {
     lappend second_stages [$second getName]
   }
 
-  # Measure the domain's spread
-  set xmin 1e12
-  set ymin 1e12
-  set xmax -1e12
-  set ymax -1e12
-  foreach inst $flops {
-    lassign [$inst getLocation] x y
-    set xmin [expr {min($xmin, $x)}]
-    set ymin [expr {min($ymin, $y)}]
-    set xmax [expr {max($xmax, $x)}]
-    set ymax [expr {max($ymax, $y)}]
-  }
-  set width [expr {max(1.0, $xmax - $xmin)}]
-  set height [expr {max(1.0, $ymax - $ymin)}]
-
-  # Choose the band height that gives the shortest serpentine
-  set band_count [expr {max(1, int(round(sqrt($flop_count * $height / (3.0 * $width)))))}]
-  set band_height [expr {$height / $band_count + 1}]
-
-  # Order the flops along a serpentine of horizontal bands from the north
-  set keyed {}
+  # Keep each first stage with its second as one unit of the order
+  set units {}
   foreach inst $flops {
     if {[lsearch -exact $second_stages [$inst getName]] >= 0} {
       continue
     }
     lassign [$inst getLocation] x y
-    set band [expr {int(($ymax - $y) / $band_height)}]
-    set along [expr {$band % 2 == 0 ? $x : -$x}]
-    lappend keyed [list $band $along $inst]
-  }
-  set order {}
-  foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
-    set inst [lindex $item 2]
-    lappend order $inst
+    set unit [list $inst]
     if {[dict exists $followers [$inst getName]]} {
-      lappend order [dict get $followers [$inst getName]]
+      lappend unit [dict get $followers [$inst getName]]
     }
+    lappend units [list $x $y $unit]
   }
 
-  # Cut the serpentine into balanced chains
-  set chains {}
-  set chain {}
+  # Cut the domain into vertical strips of equal flop count, west to east, one a chain
+  # Every scan port is on the north edge, so a chain that starts and ends in the north of its strip keeps both port
+  # wires short. A chain cut from one serpentine over the whole domain ends far from its port, and in func mode
+  # the scan output of a partition's last chain then took 570 ps of repeaters to reach the edge.
+  set strips {}
+  set strip {}
+  set strip_flops 0
   set remaining $flop_count
   set chains_left $chain_count
   set target [expr {int(ceil(double($remaining) / $chains_left))}]
-  foreach inst $order {
-    lappend chain $inst
-    if {[llength $chain] >= $target && $chains_left > 1 && ![dict exists $followers [$inst getName]]} {
-      lappend chains $chain
-      incr remaining [expr {-[llength $chain]}]
+  foreach item [lsort -real -index 0 $units] {
+    lappend strip $item
+    incr strip_flops [llength [lindex $item 2]]
+    if {$strip_flops >= $target && $chains_left > 1} {
+      lappend strips $strip
+      incr remaining [expr {-$strip_flops}]
       incr chains_left -1
       set target [expr {int(ceil(double($remaining) / $chains_left))}]
-      set chain {}
+      set strip {}
+      set strip_flops 0
     }
   }
-  lappend chains $chain
-  if {[llength $chains] != $chain_count || [llength [lindex $chains end]] == 0} {
+  lappend strips $strip
+  if {[llength $strips] != $chain_count || [llength [lindex $strips end]] == 0} {
     error "scan_stitch: $flop_count flops of $domain do not fill $chain_count chains"
   }
+
+  # Order each strip along an even number of upright passes from the north, so that it ends in the north again
+  set chains {}
+  foreach strip $strips {
+    set xmin 1e12
+    set ymin 1e12
+    set xmax -1e12
+    set ymax -1e12
+    set count 0
+    foreach item $strip {
+      lassign $item x y unit
+      set xmin [expr {min($xmin, $x)}]
+      set ymin [expr {min($ymin, $y)}]
+      set xmax [expr {max($xmax, $x)}]
+      set ymax [expr {max($ymax, $y)}]
+      incr count [llength $unit]
+    }
+    set width [expr {max(1.0, $xmax - $xmin)}]
+    set height [expr {max(1.0, $ymax - $ymin)}]
+    # The pass count that gives the shortest serpentine, rounded to an even count
+    set passes [expr {2 * max(1, int(round(sqrt($count * $width / (3.0 * $height)) / 2.0)))}]
+    set pass_width [expr {$width / $passes}]
+    set keyed {}
+    foreach item $strip {
+      lassign $item x y unit
+      set pass [expr {min($passes - 1, int(($x - $xmin) / $pass_width))}]
+      set along [expr {$pass % 2 == 0 ? -$y : $y}]
+      lappend keyed [list $pass $along $unit]
+    }
+    set chain {}
+    foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+      lappend chain {*}[lindex $item 2]
+    }
+    lappend chains $chain
+  }
+
+  # Give the strips to the ports in the order of the ports along the edge
+  set port_keyed {}
+  foreach port $ports {
+    set sum 0.0
+    foreach name [list "scan_in\[$port\]" "scan_out\[$port\]"] {
+      set bterm [$block findBTerm $name]
+      if {$bterm == "NULL"} {
+        error "scan_stitch: $level has no port $name"
+      }
+      set box [$bterm getBBox]
+      set sum [expr {$sum + ([$box xMin] + [$box xMax]) / 2.0}]
+    }
+    lappend port_keyed [list $sum $port]
+  }
+  set ports [lmap item [lsort -real -index 0 $port_keyed] {lindex $item 1}]
 
   foreach chain $chains port $ports {
     # Shift falling-edge flops to the end of the chain

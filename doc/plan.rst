@@ -556,6 +556,17 @@ flip-flops on its one ``reg_clk`` chain. The second row bus stage added 1,088
 of them (1,024 data bits and 64 write enables), and the room flags of the
 input schedulers added 64.
 
+The chains are stitched by location after the first global placement
+(``flow/scripts/scan_stitch.tcl``). Each clock domain is cut into vertical
+strips of equal flip-flop count, one a chain, and each strip is walked along an
+even number of upright passes that start and end at its north side, where all
+scan ports of both levels lie. The strips go to the chains in the order of
+their ports along the edge. The first layouts cut one serpentine over the whole
+domain into chains instead, so that a partition's last chain ended at its south
+edge: its ``scan_out`` then took 570 ps of repeaters to reach the north edge,
+and the top's scan outputs were the worst endpoints of the flow in functional
+mode (-24.3 ps after the routed repairs, run 15).
+
 Clock gating
 ------------
 
@@ -882,6 +893,30 @@ they arrive with the partitions' registers.
      - 883
      - 48
      - 32
+
+After the tree is built and before its repairs, the clock tree stage
+(``flow/scripts/cts.tcl``) moves two kinds of sinks later where their paths
+ask for it.
+
+- At the top, each partition's ``clk`` pin. The tree balances a partition's
+  registers with the top's, but the paths into a partition and the paths out
+  of it then keep whatever slack that leaves them: in one layout the column
+  credit inputs missed sign-off by 27.3 ps while the paths out of the
+  partitions had 40 ps to spare. Where the worst path out of a partition has
+  more slack than the worst path into it, buffers (``BUFx4f``, SLVT) go beside
+  its clock pin until its clock arrives half the difference later, at most
+  40 ps and eight buffers. In the final layouts each partition got three
+  buffers and about 41.5 ps.
+- In the partition, each clock gate whose enable holds less than 20 ps. A
+  gate sits high in the tree, about 160 ps ahead of the registers' mean, from
+  which the input budgets count, so the entry gates' enables from
+  ``row_write`` had about 110 ps for their logic and wire, and one layout
+  missed sign-off there by 0.4 ps. The gate's clock pin gets buffers in the
+  same way, by half the difference between the slack of the paths that its
+  registers launch and that of its enable, at most 40 ps. The gate's
+  registers move with it, which also helps the paths that they capture. In
+  the final layouts the six entry gates of rows 2 to 7 got three buffers and
+  42 to 49 ps each.
 
 A partition's own tree has 686 buffers in 7 or 8 levels and its 58 clock
 gates (run 6). The ``reg_clk`` tree has 6 buffers in 2 levels at the register

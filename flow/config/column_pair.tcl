@@ -58,6 +58,12 @@ set cts_root_buffer BUFx16f_ASAP7_75t_SL
 set cts_cluster_size 20
 set cts_cluster_diameter 40
 set cts_max_skew 40
+# A clock gate whose enable holds less than 20 ps is clocked up to 40 ps later by up to eight buffers beside its
+# clock pin, to share slack with the paths that its registers launch (flow/scripts/cts.tcl).
+set gate_skew_below 20
+set gate_skew_limit 40
+set gate_skew_buffer BUFx4f_ASAP7_75t_SL
+set gate_skew_buffers 8
 # Hold repairs keep 6 ps in hand, 2.5 times the largest loss measured from the flow's last hold slack to
 # sign-off's at FF (2.4 ps in the partition).
 set hold_margin 6

@@ -62,6 +62,162 @@ clock_tree_synthesis {*}$tree_options
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+
+# Balance each partition's port paths by its clock arrival
+# The tree builder balances a partition's registers with the top's, but the paths into a partition and those out of
+# it then end with whatever slack the tree leaves them: one layout missed the inputs by 27 ps with 40 ps to spare on
+# the outputs. Where the paths out of a partition have more slack than those into it, its clock pin gets buffers
+# beside it until its clock arrives half the difference later, up to a limit.
+if {[info exists partition_skew_limit]} {
+  proc partition_worst {args} {
+    set paths [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1 {*}$args]
+    if {[llength $paths] == 0} {
+      return ""
+    }
+    return [get_property [lindex $paths 0] slack]
+  }
+  proc partition_arrival {pin} {
+    with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+    if {![regexp {\(clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
+      error "cts: no rising clk arrival at [get_full_name $pin]"
+    }
+    return [expr {($early + $late) / 2.0}]
+  }
+  set skew_buffer_master [$db findMaster $partition_skew_buffer]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ne $partition_master} {
+      continue
+    }
+    set name [$inst getName]
+    # New cells and nets take plain names, which every reader of the views and the extraction accepts
+    set label [regsub -all {[^A-Za-z0-9_]+} $name _]
+    set clock_pin [get_pins $name/$partition_clock_pin]
+    set inputs {}
+    foreach pin [get_pins $name/*] {
+      if {[get_property $pin direction] eq "input" && [get_full_name $pin] ne [get_full_name $clock_pin]} {
+        lappend inputs $pin
+      }
+    }
+    set slack_in [partition_worst -to $inputs]
+    set slack_out [partition_worst -from $clock_pin]
+    if {$slack_in eq "" || $slack_out eq ""} {
+      error "cts: $name has no timed path in or out"
+    }
+    set shift [expr {min($partition_skew_limit, ($slack_out - $slack_in) / 2.0)}]
+    set start [partition_arrival $clock_pin]
+    set added 0
+    if {$shift >= 2.0} {
+      lassign [[$inst findITerm $partition_clock_pin] getAvgXY] found x y
+      set dbu [$block getDbUnitsPerMicron]
+      while {[partition_arrival $clock_pin] - $start < $shift && $added < $partition_skew_buffers} {
+        insert_buffer -buffer_cell $partition_skew_buffer -load_pins [list $clock_pin] \
+          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+          -buffer_name ${label}_clock_delay -net_name ${label}_clock_delay
+        incr added
+        estimate_parasitics -placement
+      }
+    }
+    puts [format "cts: %s in %.1f ps, out %.1f ps, clock %.1f ps later by %d buffers (asked %.1f)" \
+      $name $slack_in $slack_out [expr {[partition_arrival $clock_pin] - $start}] $added $shift]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Clock late the gates whose enable misses
+# A clock gate sits high in the tree, so its enable is checked against a clock that arrives well before the
+# registers' mean, from which the input budgets count: an enable that comes from an input port then has about
+# 110 ps for its logic and wire. Where a gate's enable has less slack than the paths that its registers launch,
+# its clock pin gets buffers beside it until it arrives half the difference later, up to a limit. The gate's
+# registers move with it, which also helps the paths that they capture.
+if {[info exists gate_skew_limit]} {
+  proc gate_worst {args} {
+    set paths [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1 {*}$args]
+    if {[llength $paths] == 0} {
+      return ""
+    }
+    return [get_property [lindex $paths 0] slack]
+  }
+  proc gate_arrival {pin} {
+    with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+    if {![regexp {\(clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
+      error "cts: no rising clk arrival at [get_full_name $pin]"
+    }
+    return [expr {($early + $late) / 2.0}]
+  }
+  # The registers behind a gate, through the tree's buffers and inverters
+  proc gate_registers {inst} {
+    set found {}
+    set nets [list [[$inst findITerm GCLK] getNet]]
+    while {[llength $nets] > 0} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        set master [[$load getMaster] getName]
+        if {[regexp {^(BUF|INV|CKINV)} $master]} {
+          foreach out [$load getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+              lappend nets [$out getNet]
+            }
+          }
+        } elseif {[regexp {^(SDF|DFF)} $master]} {
+          lappend found [$load getName]
+        }
+      }
+    }
+    return $found
+  }
+  set gates 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^ICG} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set name [$inst getName]
+    set label [regsub -all {[^A-Za-z0-9_]+} $name _]
+    set slack_enable [gate_worst -to [get_pins $name/ENA]]
+    if {$slack_enable eq "" || $slack_enable >= $gate_skew_below} {
+      continue
+    }
+    set registers [gate_registers $inst]
+    if {[llength $registers] == 0} {
+      continue
+    }
+    set cells [get_cells $registers]
+    set slack_launch [gate_worst -from $cells]
+    set slack_capture [gate_worst -to $cells]
+    if {$slack_launch eq ""} {
+      continue
+    }
+    set slack_late [expr {$slack_capture eq "" ? $slack_enable : min($slack_enable, $slack_capture)}]
+    set shift [expr {min($gate_skew_limit, ($slack_launch - $slack_late) / 2.0)}]
+    set clock_pin [get_pins $name/CLK]
+    set start [gate_arrival $clock_pin]
+    set added 0
+    if {$shift >= 2.0} {
+      lassign [[$inst findITerm CLK] getAvgXY] found x y
+      set dbu [$block getDbUnitsPerMicron]
+      while {[gate_arrival $clock_pin] - $start < $shift && $added < $gate_skew_buffers} {
+        insert_buffer -buffer_cell $gate_skew_buffer -load_pins [list $clock_pin] \
+          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+          -buffer_name ${label}_clock_delay -net_name ${label}_clock_delay
+        incr added
+        estimate_parasitics -placement
+      }
+      incr gates
+    }
+    puts [format "cts: gate %s enable %.1f ps, launch %.1f ps, capture %s ps, clock %.1f ps later by %d buffers" \
+      $name $slack_enable $slack_launch [expr {$slack_capture eq "" ? "-" : [format %.1f $slack_capture]}] \
+      [expr {[gate_arrival $clock_pin] - $start}] $added]
+  }
+  puts "cts: clocked $gates gates later"
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 report_clock_skew > $build/reports/4_cts.skew.rpt
 report_clock_latency > $build/reports/4_cts.latency.rpt
 

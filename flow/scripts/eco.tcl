@@ -16,54 +16,76 @@ report_stage 7_eco_before_repair
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
 
-# Repair slew on every pass, and setup and hold where they miss or hold by less than the margin
+# Repair in rounds on the routed database
+# The first round repairs slew on every pass, and setup and hold where they miss or hold by less than the margin.
 # Sign-off extracted the scan enable tree up to 1.6 times slower than the flow, so slew is repaired with a wide
-# margin even where the flow's own count is clean.
-set slew_misses [sta::max_slew_violation_count]
-puts "eco: $slew_misses slew misses on the extracted wires"
-puts "eco: repairing setup [format %.1f [expr {$setup_slack * 1e12}]] ps, hold [format %.1f [expr {$hold_slack * 1e12}]] ps"
-
-# Note where every cell stands
-foreach inst [$block getInsts] {
-  set before([$inst getName]) [list [$inst getMaster] {*}[$inst getLocation]]
+# margin even where the flow's own count is clean. Rerouting can take a new net round a crowded place: one
+# layout's 86 um net was routed over 222 um and ended at 370 ps of slew, and a second round's rerouting left the
+# shift paths' hold at 2.4 ps. So while slew misses remain on the extracted wires or hold lies under its margin,
+# a further round repairs slew and hold, up to eco_rounds in all.
+if {![info exists eco_rounds]} {
+  set eco_rounds 3
 }
+proc eco_round {round} {
+  global block build tech setup_margin hold_margin hold_buffer_percent droute_end_iteration
+  set slew_misses [sta::max_slew_violation_count]
+  set setup_slack [sta::worst_slack_cmd max]
+  set hold_slack [sta::worst_slack_cmd min]
+  puts "eco: round $round, $slew_misses slew misses on the extracted wires"
+  puts "eco: round $round, setup [format %.1f [expr {$setup_slack * 1e12}]] ps, hold [format %.1f [expr {$hold_slack * 1e12}]] ps"
 
-global_route -start_incremental
-repair_design -slew_margin 40
-repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-detailed_placement
-
-# Unroute the nets of new, resized and moved cells
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[info exists before($name)] && $before($name) eq [list [$inst getMaster] {*}[$inst getLocation]]} {
-    continue
+  # Note where every cell stands
+  foreach inst [$block getInsts] {
+    set before([$inst getName]) [list [$inst getMaster] {*}[$inst getLocation]]
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+
+  global_route -start_incremental
+  repair_design -slew_margin 40
+  if {$round == 1} {
+    repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+  }
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  detailed_placement
+
+  # Unroute the nets of new, resized and moved cells
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] && $before($name) eq [list [$inst getMaster] {*}[$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
     }
   }
-}
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
-}
-puts "eco: rerouting [dict size $touched] nets"
+  puts "eco: round $round, rerouting [dict size $touched] nets"
 
-global_route -end_incremental
-detailed_route -output_drc $build/reports/7_eco.drc.rpt \
-  -bottom_routing_layer $tech(min_signal_layer) -top_routing_layer $tech(max_signal_layer) \
-  -droute_end_iter $droute_end_iteration -verbose 1
-report_violations eco
-extract_parasitics -ext_model_file $tech(platform_dir)/rcx_patterns.rules
-write_spef $build/reports/7_eco.spef
-read_spef $build/reports/7_eco.spef
+  global_route -end_incremental
+  detailed_route -output_drc $build/reports/7_eco.drc.rpt \
+    -bottom_routing_layer $tech(min_signal_layer) -top_routing_layer $tech(max_signal_layer) \
+    -droute_end_iter $droute_end_iteration -verbose 1
+  report_violations eco
+  extract_parasitics -ext_model_file $tech(platform_dir)/rcx_patterns.rules
+  write_spef $build/reports/7_eco.spef
+  read_spef $build/reports/7_eco.spef
+}
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  if {$round > 1 && [sta::max_slew_violation_count] == 0 && [sta::worst_slack_cmd min] * 1e12 >= $hold_margin} {
+    break
+  }
+  eco_round $round
+}
+puts "eco: [sta::max_slew_violation_count] slew misses left on the extracted wires"
+puts "eco: hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps left, margin $hold_margin ps"
 
 save_stage 7_eco
 report_stage 7_eco

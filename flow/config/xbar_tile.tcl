@@ -150,11 +150,13 @@ set cts_root_buffer BUFx16f_ASAP7_75t_SL
 set cts_cluster_size 20
 set cts_cluster_diameter 40
 set cts_max_skew 40
-# Each partition's clock arrives up to 40 ps later than the tree gives it, by up to eight buffers beside its clock
-# pin, to share the slack of its paths in and out (flow/scripts/cts.tcl).
+# Each partition's clock arrives up to 60 ps later than the tree gives it, by up to eight buffers beside its clock
+# pin, to share the slack of its paths in and out as sign-off will see it, with the paths to output ports credited
+# by 50 ps (flow/scripts/cts.tcl).
 set partition_master column_pair
 set partition_clock_pin clk
-set partition_skew_limit 40
+set partition_skew_limit 60
+set partition_output_credit 50
 set partition_skew_buffer BUFx4f_ASAP7_75t_SL
 set partition_skew_buffers 8
 # Hold repairs keep 6 ps in hand, 2.5 times the largest loss measured from the flow's last hold slack to

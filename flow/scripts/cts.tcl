@@ -99,7 +99,28 @@ if {[info exists partition_skew_limit]} {
       }
     }
     set slack_in [partition_worst -to $inputs]
-    set slack_out [partition_worst -from $clock_pin]
+    # Output ports read 50 to 65 ps better at sign-off than in the flow after the tree (runs 16, 18 and 22): their
+    # budget counts from a reference register's clock, which the flow's timer takes early for setup and sign-off's
+    # late. The paths from the partition to output ports are credited with the smallest of those gains, so that
+    # the balance is struck as sign-off will see it; the paths to registers get no credit.
+    set slack_out ""
+    set paths [find_timing_paths -path_delay max -sort_by_slack -from $clock_pin -group_path_count 2000 \
+      -endpoint_path_count 1]
+    set port_seen 0
+    foreach path $paths {
+      set endpoint [get_full_name [get_property $path endpoint]]
+      set to_port [expr {[string first / $endpoint] < 0 && [llength [get_ports -quiet $endpoint]] > 0}]
+      if {$to_port && $port_seen} {
+        continue
+      }
+      set value [expr {[get_property $path slack] + ($to_port ? $partition_output_credit : 0.0)}]
+      set slack_out [expr {$slack_out eq "" ? $value : min($slack_out, $value)}]
+      if {$to_port} {
+        set port_seen 1
+      } else {
+        break
+      }
+    }
     if {$slack_in eq "" || $slack_out eq ""} {
       error "cts: $name has no timed path in or out"
     }
@@ -117,7 +138,7 @@ if {[info exists partition_skew_limit]} {
         estimate_parasitics -placement
       }
     }
-    puts [format "cts: %s in %.1f ps, out %.1f ps, clock %.1f ps later by %d buffers (asked %.1f)" \
+    puts [format "cts: %s in %.1f ps, out %.1f ps with the output credit, clock %.1f ps later by %d buffers (asked %.1f)" \
       $name $slack_in $slack_out [expr {[partition_arrival $clock_pin] - $start}] $added $shift]
   }
   detailed_placement

@@ -22,6 +22,11 @@ FORCE:
 
 all: xbar_tile
 
+# Corners of the timing views and modes of sign-off
+VIEW_CORNERS := slow fast typical
+MODES := func shift capture
+PAIR_VIEWS := $(B)/column_pair/views/column_pair.lef $(foreach corner,$(VIEW_CORNERS),$(B)/column_pair/views/column_pair_$(corner).lib)
+
 # Rules of one level
 # Each stage reads the database of the stage before it and is redone only when the content of its inputs changes.
 STAGE_COMMON = flow/scripts/load.tcl flow/config/$(1).tcl $(B)/$(1)/tech/tech.tcl $(B)/$(1)/tech/rc.tcl \
@@ -36,9 +41,10 @@ $(B)/$(1)/$(2).odb: $(B)/$(1)/stamps/$(2).sum
 endef
 
 define LEVEL_RULES
-$(B)/$(1)/stamps/tech.sum: FORCE
+# The top's set-up holds the partition's views, so the top waits for them also under make -j.
+$(B)/$(1)/stamps/tech.sum: $(if $(filter xbar_tile,$(1)),$(B)/column_pair/views/column_pair.lef) FORCE
 	$(HASH) $$@ flow/tech/make_tech.tcl FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) \
-		$(if $(filter xbar_tile,$(1)),$(wildcard $(B)/column_pair/views/column_pair*))
+		$(if $(filter xbar_tile,$(1)),$(PAIR_VIEWS))
 $(B)/$(1)/tech/tech.tcl: $(B)/$(1)/stamps/tech.sum
 	tclsh flow/tech/make_tech.tcl $(1) $(B)/$(1)/tech
 
@@ -70,9 +76,6 @@ $(foreach level,$(LEVELS),$(eval $(call LEVEL_RULES,$(level))))
 # Timing views, one corner a session
 # A level's LEF and Liberty are redone only when the content of its final layout, its view constraints or the
 # scripts change. The top's views also follow the partition's, which its Liberty contains.
-VIEW_CORNERS := slow fast typical
-MODES := func shift capture
-PAIR_VIEWS := $(B)/column_pair/views/column_pair.lef $(foreach corner,$(VIEW_CORNERS),$(B)/column_pair/views/column_pair_$(corner).lib)
 
 define VIEW_RULES
 $(B)/$(1)/stamps/views.sum: $(B)/$(1)/8_finish.odb $(if $(filter xbar_tile,$(1)),$(B)/column_pair/views/column_pair.lef) FORCE
@@ -145,12 +148,35 @@ read-ahead:
 model:
 	bash model/murphi/run.sh
 
-# Sign-off of both levels, partition first, then the own checks
+# Sign-off of both levels, then the own checks
+# With make -j 2 the partition's sign-off runs beside the top's layout. SIGNOFF_JOBS sets the cores of each sign-off
+# run, and CHECK_JOBS how many own checks run side by side.
 SIGNOFF_FLAGS ?=
-signoff: xbar_tile
-	signoff run signoff/column_pair.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-	signoff run signoff/xbar_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) -k checks
+SIGNOFF_JOBS ?= $(THREADS)
+CHECK_JOBS ?= 4
+.PHONY: signoff-column_pair signoff-xbar_tile
+signoff-column_pair: column_pair
+	signoff run signoff/column_pair.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+signoff-xbar_tile: xbar_tile
+	signoff run signoff/xbar_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+signoff: signoff-column_pair signoff-xbar_tile
+	$(MAKE) -k -j $(CHECK_JOBS) -O checks
+
+# Stage slack in sign-off's modes
+# Each stage that has a setup margin is timed again as sign-off times the layout, one mode and the slow corner a
+# session, with the parasitics that the flow used at that stage. The runs are timing only, two threads each.
+MARGIN_STAGES := 3_place 4_cts 7_eco
+define SLACK_RULE
+$(B)/$(1)/stamps/slack_$(2)_$(3).sum: $(B)/$(1)/$(2).odb FORCE
+	$(HASH) $$@ $(B)/$(1)/$(2).odb $(if $(filter 7_eco,$(2)),$(B)/$(1)/reports/7_eco.spef) scripts/stage_slack.tcl \
+		$(call STAGE_COMMON,$(1))
+$(B)/$(1)/reports/$(2).$(3).slack: $(B)/$(1)/stamps/slack_$(2)_$(3).sum
+	STAGE=$(2) MODE=$(3) $$(call PNR_LOG,$(1),scripts/stage_slack.tcl,stage_slack_$(2)_$(3),2)
+endef
+$(foreach level,$(LEVELS),$(foreach stage,$(MARGIN_STAGES),$(foreach mode,$(MODES),\
+	$(eval $(call SLACK_RULE,$(level),$(stage),$(mode))))))
+stage-slack-%: $(foreach stage,$(MARGIN_STAGES),$(foreach mode,$(MODES),$(B)/%/reports/$(stage).$(mode).slack))
+	@echo "stage slack of $* in $(MODES)"
 
 # Own checks of the targets that sign-off does not measure
 FLAT = TOP_NETLIST=$(B)/xbar_tile/final/xbar_tile.v TOP_SPEF=$(B)/xbar_tile/final/xbar_tile_slow.spef \
@@ -180,9 +206,9 @@ check-bumps:
 	mkdir -p $(B)/xbar_tile/checks
 	python3 scripts/bump_sources.py $(B)/xbar_tile/final/xbar_tile.def $(B)/xbar_tile/checks/power.toml
 	diff -q $(B)/xbar_tile/checks/power.toml signoff/xbar_tile.power.toml
-check-margins:
-	tclsh scripts/check_margins.tcl column_pair $(B)/column_pair $(B)/signoff/column_pair/report.json
-	tclsh scripts/check_margins.tcl xbar_tile $(B)/xbar_tile $(B)/signoff/xbar_tile/report.json
+check-margins: stage-slack-column_pair stage-slack-xbar_tile
+	tclsh scripts/check_margins.tcl column_pair $(B)/column_pair $(B)/signoff/column_pair
+	tclsh scripts/check_margins.tcl xbar_tile $(B)/xbar_tile $(B)/signoff/xbar_tile
 check-ir-split:
 	python3 scripts/check_ir_split.py $(B)/signoff/xbar_tile/report.json $(B)/signoff/column_pair/report.json
 check-scan-shift:

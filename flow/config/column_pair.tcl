@@ -59,9 +59,13 @@ set cts_cluster_size 20
 set cts_cluster_diameter 40
 set cts_max_skew 40
 # A clock gate whose enable holds less than 20 ps is clocked up to 40 ps later by up to eight buffers beside its
-# clock pin, to share slack with the paths that its registers launch (flow/scripts/cts.tcl).
+# clock pin, to share slack with the paths that its registers launch (flow/scripts/cts.tcl). Its registers stay
+# within 35 ps of the mean clock arrival, 12 ps inside the port skew limit of 5% of the period, and each buffer is
+# first taken to add 16 ps.
 set gate_skew_below 20
 set gate_skew_limit 40
+set gate_skew_bound 35
+set gate_skew_step 16
 set gate_skew_buffer BUFx4f_ASAP7_75t_SL
 set gate_skew_buffers 8
 # Hold repairs keep 6 ps in hand, 2.5 times the largest loss measured from the flow's last hold slack to

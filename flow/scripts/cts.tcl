@@ -215,23 +215,38 @@ if {[info exists gate_skew_limit]} {
     }
     set slack_late [expr {$slack_capture eq "" ? $slack_enable : min($slack_enable, $slack_capture)}]
     set shift [expr {min($gate_skew_limit, ($slack_launch - $slack_late) / 2.0)}]
+    # The gate's registers may hold ports, whose clocks must stay within the port skew limit of the mean: the
+    # delay stops where the gate's latest register would come nearer the limit than the drift that routing
+    # leaves. One layout clocked an entry gate 48 ps later and broke the limit by 2 ps at sign-off.
+    set mean [mean_clock_arrival clk slow]
+    set latest ""
+    foreach register $registers {
+      set arrival [gate_arrival [get_pins $register/CLK]]
+      set latest [expr {$latest eq "" ? $arrival : max($latest, $arrival)}]
+    }
+    set room [expr {$gate_skew_bound - ($latest - $mean)}]
     set clock_pin [get_pins $name/CLK]
     set start [gate_arrival $clock_pin]
     set added 0
+    set step $gate_skew_step
     if {$shift >= 2.0} {
       lassign [[$inst findITerm CLK] getAvgXY] found x y
       set dbu [$block getDbUnitsPerMicron]
-      while {[gate_arrival $clock_pin] - $start < $shift && $added < $gate_skew_buffers} {
+      while {[gate_arrival $clock_pin] - $start < $shift && [gate_arrival $clock_pin] - $start + $step <= $room \
+          && $added < $gate_skew_buffers} {
         insert_buffer -buffer_cell $gate_skew_buffer -load_pins [list $clock_pin] \
           -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
           -buffer_name ${label}_clock_delay -net_name ${label}_clock_delay
         incr added
         estimate_parasitics -placement
+        set step [expr {([gate_arrival $clock_pin] - $start) / $added}]
       }
-      incr gates
+      if {$added > 0} {
+        incr gates
+      }
     }
-    puts [format "cts: gate %s enable %.1f ps, launch %.1f ps, capture %s ps, clock %.1f ps later by %d buffers" \
-      $name $slack_enable $slack_launch [expr {$slack_capture eq "" ? "-" : [format %.1f $slack_capture]}] \
+    puts [format "cts: gate %s enable %.1f ps, launch %.1f ps, capture %s ps, room %.1f ps, clock %.1f ps later by %d buffers" \
+      $name $slack_enable $slack_launch [expr {$slack_capture eq "" ? "-" : [format %.1f $slack_capture]}] $room \
       [expr {[gate_arrival $clock_pin] - $start}] $added]
   }
   puts "cts: clocked $gates gates later"

@@ -149,15 +149,16 @@ model:
 	bash model/murphi/run.sh
 
 # Sign-off of both levels, then the own checks
-# With make -j 2 the partition's sign-off runs beside the top's layout. SIGNOFF_JOBS sets the cores of each sign-off
-# run, and CHECK_JOBS how many own checks run side by side.
+# With make -j 2 the partition's sign-off runs beside the top's layout. The top's sign-off waits for the partition's,
+# because its levels check needs the partition's verdict (run 25 started both together and failed levels). SIGNOFF_JOBS
+# sets the cores of each sign-off run, and CHECK_JOBS how many own checks run side by side.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= $(THREADS)
 CHECK_JOBS ?= 4
 .PHONY: signoff-column_pair signoff-xbar_tile
 signoff-column_pair: column_pair
 	signoff run signoff/column_pair.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-signoff-xbar_tile: xbar_tile
+signoff-xbar_tile: xbar_tile signoff-column_pair
 	signoff run signoff/xbar_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 signoff: signoff-column_pair signoff-xbar_tile
 	$(MAKE) -k -j $(CHECK_JOBS) -O checks

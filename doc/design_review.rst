@@ -7,7 +7,7 @@ the plan or the reason for none, and the test or run that covers it. Rows 1 to
 9 come from that review. Rows 10 to 12 come from a second review of the reset
 and credit changes that the interface needed. Rows 13 to 16 were found by the
 testbench and rows 17 and 18 by the first layouts of the top, and each is
-fixed.
+fixed. The later rows were found by the layout and closure runs.
 
 Bench runs are runs of the top-level testbench ``tb/xbar_tile_tb.sv`` with the
 plusarg given. Runs built at R = 1, 2 and 3 use the read-ahead depth as a
@@ -269,3 +269,38 @@ recorded yet.
      - The flags leave from the partition's north edge.
      - Sign-off's electrical check of the closure run, and
        ``+test=registers`` for the error counts.
+   * - 24
+     - A partition's last scan chain ended at its south edge, so its
+       ``scan_out`` crossed the partition through 570 ps of repeaters and
+       the top's scan outputs were the worst paths of the flow in functional
+       mode.
+     - minor
+     - Each chain is a strip that starts and ends at the north edge, where
+       the scan ports lie, and the strips follow the order of the ports.
+     - The scan shift simulation through all 60 chains and the stage slack
+       of runs 17 to 24.
+   * - 25
+     - The tree builder balances a partition's registers with the top's and
+       leaves the partition's port paths whatever slack that gives: the
+       column credit inputs missed sign-off by 27.3 ps with 40 ps to spare
+       on the outputs. In the partition, the entry clock gates sit 160 ps
+       ahead of the registers' mean, and their enables from ``row_write``
+       missed by 0.4 ps.
+     - serious
+     - The clock tree stage clocks each partition, and each clock gate whose
+       enable holds less than 20 ps, later by buffers at its clock pin, by
+       half the difference between the slack of its paths out and in, with
+       the output ports credited by what sign-off reads them better.
+     - Sign-off's slack check of runs 18, 20, 23 and 24.
+   * - 26
+     - The flow and sign-off take a port budget's reference clock from
+       different registers and, for outputs, from different edges, so one
+       stage margin for all paths could not hold: the top's output paths
+       gained 50 to 65 ps to sign-off while its input paths lost up to 18 ps.
+     - minor
+     - Stages are timed as sign-off times them and judged by class
+       (registers, inputs, outputs), each with margins from measured drift.
+       Three classes still miss their margins in the final run (see the
+       plan).
+     - ``scripts/stage_slack.tcl`` and ``scripts/check_margins.tcl`` in
+       ``make checks``.

@@ -13,9 +13,12 @@ what you must provide around each tile, and how the flow that made it is set
 up.
 
 Figures name the run that they come from, as listed in the table of runs in
-``runs/``. The current layouts are those of run 15, built from an empty build
-folder on commit d3d030f, on which the sign-off command passed at both
-levels.
+``runs/``. The current layouts are those of run 25, built from an empty build
+folder on commit 438135f and handed off as release 1.0. The sign-off command
+passed the partition (also with ``--release``); the top passed every check
+but ``levels``, which its run reached before the partition's verdict existed,
+and a flat own check finds the top's clock insertion 3.4 ps over 595 ps (see
+Known limits).
 
 Instantiation
 -------------
@@ -120,7 +123,7 @@ set-up reads the partition's.
      - The constraints of each mode as the timer read them on the final
        layout, in one file each.
 
-Every file of the current build comes from the final databases of run 15.
+Every file of the current build comes from the final databases of run 25 (``make handoff``, exit 0).
 
 Each Liberty view is written in a session of its own with only its corner
 loaded, from ``constraints/LEVEL_views.sdc``. That file reads the func
@@ -149,7 +152,7 @@ compared) fails too.
 
    * - Script
      - What it compares
-     - Run 15 layouts
+     - Run 25 layouts
    * - ``scripts/check_lef.tcl``
      - The LEF's name, size and origin against the die, every pin's
        direction and shapes against the layout's pin boxes, each supply pin's
@@ -161,12 +164,12 @@ compared) fails too.
        output port with a zero port delay, once on the layout with its
        parasitics and once on the Liberty view in a wrapper, with the same
        clocks, derates and loads. They may differ by 2 ps.
-     - PASS, worst 1.6 ps (top, SS) and 1.2 ps (partition, SS)
+     - PASS, worst 1.6 ps (top, SS) and 1.1 ps (partition, SS)
    * - ``scripts/check_netlist.tcl``
      - The hand-off netlist against the final database: ports and their
        directions, every instance and its master, and the net on every pin,
        supply pins included.
-     - PASS, 416,715 and 44,788 instances
+     - PASS, 421,198 and 43,478 instances
    * - ``scripts/check_sdc.tcl``
      - Each hand-off SDC read by the timer on the hand-off netlist, with every
        object that it names looked up. None may be unmatched.
@@ -194,7 +197,7 @@ Placing the tile
 Outline and pins
 ~~~~~~~~~~~~~~~~
 
-The tile is 777.6 um wide and 486.0 um tall (run 15). Its LEF blocks every
+The tile is 777.6 um wide and 486.0 um tall (run 25). Its LEF blocks every
 layer from M1 to M9 over the whole die, so the plane routes signals only in
 the channels between tiles. Signal pins are 24 nm wide and 84 nm deep at the
 die edge.
@@ -241,7 +244,7 @@ Clock
 ~~~~~
 
 ``clk`` enters at the north-east corner, where the plane's spine drops. The
-tile's tree adds this insertion between the pin and the registers (run 15):
+tile's tree adds this insertion between the pin and the registers (run 25):
 
 .. list-table::
    :header-rows: 1
@@ -252,37 +255,38 @@ tile's tree adds this insertion between the pin and the registers (run 15):
      - FF
      - Source
    * - Mean arrival at the top's registers
-     - 510.6 ps
-     - 407.2 ps
-     - 353.1 ps
+     - 539.4 ps
+     - 432.9 ps
+     - 377.9 ps
      - sign-off, clocks
-   * - Latest register, partitions included
-     - 542.5 ps
+   * - Latest register, partitions included (over the 595 ps limit)
+     - 598.4 ps
      -
      -
      - own check, flat
    * - Earliest register, partitions included
-     - 470.3 ps
+     - 520.2 ps
      -
      -
      - own check, flat
    * - Skew at port registers (``clk``)
-     - 22.5 ps
-     - 18.8 ps
-     - 17.2 ps
+     - 15.6 ps
+     - 16.2 ps
+     - 18.1 ps
      - sign-off, clocks (limit 47.1 ps)
    * - Skew at port registers (``reg_clk``)
-     - 0.6 ps
-     - 0.8 ps
-     - 1.1 ps
+     - 0.3 ps
+     - 0.3 ps
+     - 0.3 ps
      - sign-off, clocks (limit 250 ps)
 
 The specification allows at most 595 ps of insertion from the corner pin and
-100 ps of skew over all registers (58.8 ps flat, run 15). Every tile adds the
+100 ps of skew over all registers (78.2 ps flat, run 25). Every tile adds the
 same insertion, so the skew that the spine leaves between the corner pins of
 two neighbouring tiles comes out of your share of each link's cycle. The Liberty views contain the insertion as
-clock tree path arcs. ``reg_clk`` has a small tree of its own (49.0 ps at SS,
-run 15).
+clock tree path arcs. ``reg_clk`` has a small tree of its own (49.7 ps at SS,
+run 25). Each partition's clock pin is fed through two to four delay buffers
+beside it (29 to 56 ps in run 25), which balance its port paths.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -347,8 +351,8 @@ must also give the hold time.
      - no hold check
 
 In shift and capture both clocks run at 10 ns and every port gets 20% of it.
-Sign-off met every budget in every mode at SS, TT and FF (run 15: setup slack
-+20.7 ps, hold slack +8.4 ps).
+Sign-off met every budget in every mode at SS, TT and FF (run 25: setup slack
++9.6 ps, hold slack +8.0 ps).
 
 Supplies and feed points
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -366,9 +370,9 @@ The static drop is budgeted at 1.4% in the top and 0.6% in a partition, which
 adds up to the specification's 2% for the tile. Sign-off adds the
 specification's 1.5 mW to each memory's own power at the workload. The tile's
 figures assume ideal supplies at the feed points, so any drop in the bumps
-and package comes on top. In run 15 the top's drop was 0.92% on ``VDD`` and
-0.68% on ``VSS``, worst at the partitions' supply pins, and the partition's
-0.48%, so the two add to 1.40% and 1.05%.
+and package comes on top. In run 25 the top's drop was 0.91% on ``VDD`` and
+0.69% on ``VSS``, and the partition's 0.42% and 0.39%, so the two add to
+1.33% and 1.08%.
 
 Power
 ~~~~~
@@ -382,10 +386,10 @@ with ``clk`` at 941.18 ps and ``reg_clk`` at 5 ns.
 
    * - Figure
      - Tile (run 15)
-     - One partition (run 15)
+     - One partition (run 25)
    * - Total at the workload
      - 462.6 mW
-     - 78.5 mW
+     - 78.6 mW
    * - Memories and partitions
      - 432.7 mW
      - 72.0 mW
@@ -396,7 +400,10 @@ with ``clk`` at 941.18 ps and ``reg_clk`` at 5 ns.
      - 2,952 ns
      -
 
-64 tiles at this workload take about 29.6 W. About 88% of the tile's power
+The tile's column is from run 15: the top's sign-off run of run 25 started
+before the partition's verdict existed and left the partitions out (147.9 mW
+for the top's own cells and memories); with four partitions at 78.6 mW that
+makes about 462 mW. 64 tiles at this workload take about 29.6 W. About 88% of the tile's power
 is the memories' own (the 16 row buffer memories and the 64 crosspoint
 memories), taken from their typical-only Liberty views, so these figures are
 estimates.
@@ -490,8 +497,8 @@ the flip-flops, and the clock gates are open while ``scan_en`` is high. Every
 chain holds at most 1,000 flip-flops of one clock domain, and the chains of a
 partition about 660 each at read-ahead depth 1. The chains are stitched after
 placement, so the RTL ties the scan outputs to 0 and only the netlist and the
-views have them. The project's scan shift simulation passed through all 60
-chains on the layouts of runs 9 and 6.
+views have them. Each chain starts and ends at the north edge. The project's
+scan shift simulation passed through all 60 chains on the layouts of run 25.
 
 Flow set-up
 -----------
@@ -578,16 +585,20 @@ and clocks. The fitted table, ``flow/tech/rc_fit.tcl``, holds the layer and
 via values fitted to the extraction of routed layouts, and the generator
 takes them into ``rc.tcl``. Layers that the table leaves out keep the kit's
 values, and M8 and M9 take their resistance from the kit's extraction rules.
-The layouts of run 15 were built with the fitted table, and the RC fit of the
-200 worst top nets still missed there (23 nets beyond 10%).
+The layouts of runs 15 and 25 were built with the table fitted to run 15's
+extraction, and the RC fit of the 200 worst top nets still missed (23 nets
+beyond 10% in run 15, 53 in run 25).
 
 Stage margins
 ~~~~~~~~~~~~~
 
-Each stage must end with at least its setup margin, which is the largest
-loss of setup slack measured from the end of that stage to sign-off. A
-negative margin means that the stage has always gained slack by sign-off.
-``scripts/check_margins.tcl`` holds them and checks each stage's report.
+Each stage is timed as sign-off times the layout, one mode and the slow
+corner a session (``scripts/stage_slack.tcl``), and its worst setup slack is
+split into register paths, paths from input ports and paths to output ports.
+Each class must end the stage with at least its margin, the largest loss
+measured from the end of that stage to sign-off over runs 16 to 22; a
+negative margin means that the class always gained slack by sign-off.
+``scripts/check_margins.tcl`` holds them (ps, registers / inputs / outputs).
 
 .. list-table::
    :header-rows: 1
@@ -596,19 +607,18 @@ negative margin means that the stage has always gained slack by sign-off.
      - ``column_pair``
      - ``xbar_tile``
    * - Placement (``3_place``)
-     - 13 ps
-     - -112 ps
+     - 59 / 35 / 34
+     - 30 / 85 / 31
    * - Clock tree (``4_cts``)
-     - -22 ps
-     - 5 ps
+     - 62 / 16 / -9
+     - 50 / 20 / -50
    * - Routing, after the routed repairs (``7_eco``)
-     - 3 ps
-     - 5 ps
+     - -8 / 6 / -29
+     - -14 / 18 / -54
 
-The margins come from the drift of runs 4 to 9 (Cell mix and stage margins in
-the plan). In run 15 the partition met all three, and the top met its
-placement margin but ended the clock tree at -33.5 ps and the routed repairs at
--2.4 ps, on scan outputs that sign-off read at +20.7 ps and better.
+Run 25 misses 3 of the 9 in the partition and 4 of the 9 at the top (the
+plan, Cell mix and stage margins), while sign-off passed setup at both
+levels. Treat the margins as measured drift, not as a guarantee.
 
 Typical-only memory views
 -------------------------
@@ -627,9 +637,13 @@ pins.
 Known limits
 ------------
 
-* The sign-off command passes at both levels (run 15), but the design is not
-  signed off: the RC fit of the 200 worst top nets and the top's stage
-  margins at the clock tree and routing miss (``signoff/pending``).
+* The design is not signed off (run 25). The partition passes sign-off and
+  its release bars. The top passes every sign-off check but ``levels``,
+  whose failure came from the order of the two sign-off runs; its release
+  run was not finished. The project's own checks miss the flat clock
+  insertion (598.4 ps against 595 ps, at a partition's entry register), the
+  RC fit of the 200 worst top nets (53 beyond 10%) and the stage margins
+  (``signoff/pending``).
 * With ``XP_CREDIT_LIMIT`` below 9, a single row streaming to a single column
   can't reach full rate.
 * A bad column credit is detected only when its column has no flit in flight.

@@ -565,7 +565,7 @@ their ports along the edge. The first layouts cut one serpentine over the whole
 domain into chains instead, so that a partition's last chain ended at its south
 edge: its ``scan_out`` then took 570 ps of repeaters to reach the north edge,
 and the top's scan outputs were the worst endpoints of the flow in functional
-mode (-24.3 ps after the routed repairs, run 15).
+mode (-24.3 ps after the routed repairs, run 16 on the layouts of run 15).
 
 Clock gating
 ------------
@@ -675,7 +675,9 @@ in no class or when the classes do not add up to sign-off's ``placed_cells``.
 
 Run 15, with the hold margin cut to 6 ps and the fitted RC table, placed
 39,841 cells in the partition and 61,914 at the top, of which 8,929 and
-14,201 are hold buffers (10,613 and 14,935 before).
+14,201 are hold buffers (10,613 and 14,935 before). Run 25 placed 38,531 and
+65,758, of which 7,777 and 16,236 are hold buffers; the README gives its
+table by class.
 
 The classes are told apart as follows.
 
@@ -905,8 +907,11 @@ ask for it.
   partitions had 40 ps to spare. Where the worst path out of a partition has
   more slack than the worst path into it, buffers (``BUFx4f``, SLVT) go beside
   its clock pin until its clock arrives half the difference later, at most
-  40 ps and eight buffers. In the final layouts each partition got three
-  buffers and about 41.5 ps.
+  60 ps and eight buffers, with the paths to output ports credited by the
+  50 ps that sign-off reads them better (Cell mix and stage margins). In the
+  final layouts (run 25) the partitions got two to four buffers and 29 to
+  56 ps. This delay is not bounded by the flat insertion limit, and with
+  it the latest partition register reached 598.4 ps against 595 ps.
 - In the partition, each clock gate whose enable holds less than 20 ps. A
   gate sits high in the tree, about 160 ps ahead of the registers' mean, from
   which the input budgets count, so the entry gates' enables from
@@ -914,9 +919,13 @@ ask for it.
   missed sign-off there by 0.4 ps. The gate's clock pin gets buffers in the
   same way, by half the difference between the slack of the paths that its
   registers launch and that of its enable, at most 40 ps. The gate's
-  registers move with it, which also helps the paths that they capture. In
-  the final layouts the six entry gates of rows 2 to 7 got three buffers and
-  42 to 49 ps each.
+  registers move with it, which also helps the paths that they capture, and
+  since they hold ports, the delay stops before the gate's latest register
+  comes within 12 ps of the port skew limit (35 ps from the mean). Without
+  that bound the entry gates got 42 to 49 ps, and sign-off read an entry
+  register 49.1 ps from the mean against 47.1 ps (run 24). In the final
+  layouts the six entry gates of rows 2 to 7 got one or two buffers and 20
+  to 29 ps each.
 
 A partition's own tree has 686 buffers in 7 or 8 levels and its 58 clock
 gates (run 6). The ``reg_clk`` tree has 6 buffers in 2 levels at the register
@@ -1129,122 +1138,204 @@ SLVT on the row bus, the credit return and the column multiplexer.
 
 Each stage of the flow must end with a setup slack of at least its margin,
 so that what the later stages and sign-off take away still leaves sign-off at
-zero or above. The margins are set from the drift between the flow's worst
-setup slack at the end of each stage and sign-off's worst setup slack over all
-modes at SS. ``scripts/stage_drift.tcl`` prints these figures from a level's
-stage reports and sign-off's reports.
+zero or above.
+
+How a stage is timed
+^^^^^^^^^^^^^^^^^^^^
+
+The flow itself times every stage with ``scan_en`` (and at the top
+``test_mode``) free and both corners in one session, so that its repairs see
+the shift paths. Sign-off holds each mode by case analysis and times one
+corner a session. The stage figures that the margins judge are therefore
+taken as sign-off takes them: ``scripts/stage_slack.tcl`` reads the database
+of the placement, the clock tree and the routed repairs, the constraints of
+one mode and the slow corner alone, with the parasitics that the flow used at
+that stage (the placement estimate, or the routed repairs' own extraction),
+and ``make checks`` runs it for the three modes and both levels. Placement is
+timed with ideal clocks.
+
+Timed so, the worst paths fall into three classes that drift apart between
+the flow and sign-off, and each class gets its own margin:
+
+- register paths, which lose or gain by the difference between the flow's
+  parasitics and sign-off's extraction;
+- paths from input ports, whose budget counts from the clock arrival at a
+  reference register (``at_mean_arrival``); both timers take the late arrival
+  there, but they choose the register from different sets, so the drift
+  after routing ran from -17.9 to +2.0 ps;
+- paths to output ports, whose budget also counts from a reference register.
+  For setup the flow's timer takes the early arrival there and sign-off's the
+  late one, so these paths read 50 to 65 ps better at sign-off after the tree.
+  In run 16 the scan output ``scan_out[11]`` read -24.3 ps in the flow and
+  +30.2 ps at sign-off, with the reference register at 461.6 ps early in the
+  flow and another at 546.2 ps late at sign-off.
+
+The stage's figure of a class is its worst setup slack over the three modes.
+``scripts/check_margins.tcl`` compares each with its margin and prints
+sign-off's worst slack of the class beside it, read from sign-off's endpoint
+tables.
+
+Drift by class
+^^^^^^^^^^^^^^
+
+The drift is sign-off's worst slack of a class less the stage's, so a
+negative drift is a loss. Runs 20 to 22 share their placement and clock tree
+at the top and differ after it; the top's routed repairs of run 20 were not
+kept. The partition of runs 17 and 18 is one layout, and so is that of runs
+20 to 24. Runs 16 to 22 are described in the run record Stage margins, scan chain ends
+and clock balance.
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 24 24
+   :widths: 22 26 26 26
 
-   * - Worst setup slack (ps) at the end of
-     - ``column_pair`` (run 6)
-     - ``xbar_tile`` (run 9)
-   * - Placement (``3_place``)
-     - +29.2
-     - -87.7
-   * - Clock tree, with its repairs (``4_cts``)
-     - -6.1
-     - +29.8
-   * - Global route, before its repairs
-     - -123.0
-     - -259.7
-   * - Global route, with its repairs (``5_groute``)
-     - -17.6
-     - -43.1
-   * - Detailed route, extracted, before the routed repairs
-     - +20.7
-     - -17.4
-   * - Routed repairs (``7_eco``)
-     - +19.3
-     - +19.4
-   * - Sign-off
-     - +16.8
-     - +25.1
-
-The drift of a step is the slack at its end less the slack at its start, so a
-negative drift is a loss. Other runs give the same quantities where their
-records hold both figures. Run 4 tried five top layouts that reached the clock
-tree, and runs 5 and 8 each give the top's flow and sign-off slack of their
-layout.
+   * - ``column_pair`` (ps)
+     - Registers
+     - Inputs
+     - Outputs
+   * - Placement, runs 16, 17, 20
+     - -28.5, -40.2, -58.5
+     - -23.4, -34.2, -26.1
+     - -10.5, -33.6, -21.2
+   * - Clock tree
+     - +61.5, +48.1, -61.2
+     - +12.1, +9.7, -15.8
+     - +18.2, +25.8, +9.5
+   * - Routed repairs
+     - +26.5, +8.0, +20.8
+     - -4.2, -5.5, -5.5
+     - +42.7, +29.3, +31.9
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 16 16 40
+   :widths: 22 26 26 26
 
-   * - Step (ps)
-     - ``column_pair`` (run 6)
-     - ``xbar_tile`` (run 9)
-     - Other runs, ``xbar_tile``
-   * - Placement to clock tree
-     - -35.3
-     - +117.5
-     - +118, -57, -43, -32 and +33 (run 4)
-   * - Clock tree to the routed repairs
-     - +25.4
-     - -10.4
-     -
-   * - Routed repairs to sign-off
-     - -2.5
-     - +5.7
-     - +1.4 (run 5), -4.6 (run 8)
+   * - ``xbar_tile`` (ps)
+     - Registers
+     - Inputs
+     - Outputs
+   * - Placement, runs 16, 18, 20, 21, 22
+     - -29.9, +12.2, -14.3, -3.3, +2.0
+     - -73.5, -81.3, -84.1, -83.7, -84.6
+     - +11.1, -20.9, -30.9, -30.8, -30.0
+   * - Clock tree
+     - -18.0, -49.1, -31.0, -20.0, -14.7
+     - -12.3, -19.5, -9.8, -9.4, -10.3
+     - +65.2, +50.0, +50.8, +50.9, +51.7
+   * - Routed repairs, runs 16, 18, 21, 22
+     - +14.5, +18.9, +37.5, +38.5
+     - -17.9, -3.8, -2.1, +2.0
+     - +54.5, +58.1, +55.9, +56.5
 
-The worst endpoints, followed where the flow's reports list them, drift in the
-same way. The partition's worst endpoint at sign-off, the enable of the entry
-clock gate of row 5 (``g_entry[5].u_gate.u_icg/ENA``), reads -6.1 ps after the
-clock tree, -8.4 ps after global route, +19.3 ps after the routed repairs and
-+16.8 ps at sign-off. The top's worst endpoint at sign-off,
-``u_pair2/col_credit[0]``, reads +29.8 ps after the clock tree, -43.1 ps after
-global route, more than +26.6 ps after the routed repairs and +25.1 ps at
-sign-off. Output ports read better at sign-off than in the flow, by about
-62 ps on the top's ``col_data`` and 32 ps on the partition's ``xp_credit``.
-The top's worst path at placement (``u_reg_file.g_unit[7].read_word[1]``,
--87.7 ps under ideal clocks) is no longer among the worst after the clock
-tree and reads +244.8 ps at sign-off.
+Placement loses most on the input paths of the top, because with ideal
+clocks a port's budget counts from the clock edge and not from a register
+behind a 500 ps tree.
 
-A stage's margin is the largest loss of worst setup slack from the end of the
-stage to sign-off over the runs that measured it, rounded up to a whole ps.
-Where every run gained slack, the margin is the smallest gain taken as
-negative, and the stage may then end below zero.
+Margins
+^^^^^^^
+
+A class's margin is its largest loss over runs 16 to 22, rounded up to a
+whole ps. Where every run gained, the margin is the smallest gain taken as
+negative, and the stage may then end below zero in that class.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 28 12 12 12 12 12 12
+
+   * - Stage (ps)
+     - ``column_pair`` registers
+     - inputs
+     - outputs
+     - ``xbar_tile`` registers
+     - inputs
+     - outputs
+   * - Placement
+     - 59
+     - 35
+     - 34
+     - 30
+     - 85
+     - 31
+   * - Clock tree
+     - 62
+     - 16
+     - -9
+     - 50
+     - 20
+     - -50
+   * - Routed repairs
+     - -8
+     - 6
+     - -29
+     - -14
+     - 18
+     - -54
+
+The final layouts come from a flow that changed after run 22 at both levels'
+clock tree stage (the output credit of the partition clock balance at the
+top, the port skew bound of the clock gate delay in the partition), so the
+final check is made on layouts that none of the margins was set from. The
+layout tool gave the same layouts at 4, 6 and 8 threads, so more samples of
+one flow could not be drawn that way.
+
+Run 25, the final layouts, against these margins (ps, stage slack and
+margin, a miss marked):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
 
    * - Stage
-     - ``column_pair``, to sign-off (ps)
-     - ``column_pair`` margin (ps)
-     - ``xbar_tile``, to sign-off (ps)
-     - ``xbar_tile`` margin (ps)
+     - ``column_pair`` registers
+     - inputs
+     - outputs
+     - ``xbar_tile`` registers
+     - inputs
+     - outputs
    * - Placement
-     - -12.4
-     - 13
-     - +112.8
-     - -112
+     - 101.9 / 59
+     - 33.8 / 35, miss
+     - 77.2 / 34
+     - -138.8 / 30, miss
+     - 89.5 / 85
+     - 101.2 / 31
    * - Clock tree
-     - +22.9
-     - -22
-     - -4.7
-     - 5
-   * - Routing, after the routed repairs
-     - -2.5
-     - 3
-     - +5.7 (run 9), -4.6 (run 8), +1.4 (run 5)
-     - 5
+     - 5.4 / 62, miss
+     - 0.1 / 16, miss
+     - 27.8 / -9
+     - 31.5 / 50, miss
+     - 47.0 / 20
+     - 15.2 / -50
+   * - Routed repairs
+     - 45.2 / -8
+     - 16.5 / 6
+     - 27.1 / -29
+     - -36.2 / -14, miss
+     - 5.9 / 18, miss
+     - 24.0 / -54
+   * - Sign-off
+     - 68.9
+     - 11.4
+     - 62.6
+     - 24.4
+     - 9.6
+     - 76.7
 
-Every stage of runs 6 and 9 meets these margins. In run 15 the partition met
-all three, while the top ended its clock tree at -33.5 ps and its routed
-repairs at -2.4 ps against 5 ps and sign-off then read +20.7 ps. Its worst
-endpoints in the flow were the scan outputs, which the flow times with
-``scan_en`` free and sign-off read 25 to 45 ps better, so the top's margins
-must be measured on the endpoints that sign-off times in the same mode before
-they are set again. The partition's margins and
-the top's placement and clock tree margins rest on one run each, so a layout
-that moves the worst path to another part of the design must measure them
-again. The top's placement margin is large and negative, because placement
-times ideal clocks and its worst path there is no longer among the worst after
-the clock tree.
+Seven of eighteen stage classes miss, and sign-off passed setup at both
+levels (+11.4 and +9.6 ps). The drift of one class between the flow and
+sign-off varies by up to 60 ps from layout to layout, more than the flow's
+closure at any stage, so margins set from a handful of runs do not hold on
+the next one. The target stays open in ``signoff/pending``. Three attempts
+were made: one margin a stage from the flow's own figures (runs 4 to 9,
+checked in run 15),
+margins by class with each stage timed as sign-off times it (runs 16 to 22),
+and the partition clock balance struck as sign-off sees the ports (run 23
+on).
+
+The free-mode figures of the earlier runs (``scripts/stage_drift.tcl``) are
+kept in the run records. In runs 4 to 9 the flow's worst setup slack after
+the routed repairs was within 5.7 ps of sign-off's; those runs had no class
+split and are not used above.
 
 The layer RC values of the flow are fitted to extraction. The estimated and
 extracted delays of the 200 worst top-level nets must agree within 10%, and

@@ -190,3 +190,113 @@ the standard cell area.
      - 0
      - 5,685 and 8,470
      - 006_closure
+   * - 16
+     - 2214544 (the layouts of run 15)
+     - both
+     - sign-off timing, PASS at both levels; stages timed by class
+     - +8.6 and +20.7 (sign-off)
+     - 0
+     - +10.3 and +8.4
+     - 0
+     - 0
+     - 5,685 and 8,470
+     - 007_margins
+   * - 17
+     - 2214544 with the scan chains of a160e07
+     - both
+     - sign-off timing, FAIL: partition setup, top setup and slew
+     - -0.4 and -27.3 (sign-off)
+     - -0.4 and -58.3
+     -
+     - 0
+     - 0
+     - -
+     - 007_margins
+   * - 18
+     - as 17, with the partition clock balance of a992b49
+     - xbar_tile
+     - sign-off slack and electrical, PASS
+     - +14.8 (sign-off)
+     - 0
+     -
+     - 0
+     - 0
+     - 8,329
+     - 007_margins
+   * - 19
+     - as 18, with a 10 ps setup repair margin in the partition
+     - column_pair
+     - flow only, dropped
+     - -2.8
+     -
+     -
+     - 0
+     - 0
+     - -
+     - 007_margins
+   * - 20
+     - as 18, with the clock gate delay of a992b49
+     - both
+     - sign-off slack and electrical: partition PASS, top slew FAIL
+     - +7.7 and +8.2 (sign-off)
+     - 0
+     - +10.5 and +7.7
+     - 0
+     - 0
+     - 5,846 and -
+     - 007_margins
+   * - 21
+     - as 20, with routed repairs in rounds, slew only
+     - xbar_tile
+     - sign-off slack and electrical, PASS
+     - +8.6 (sign-off)
+     - 0
+     - +1.9
+     - 0
+     - 0
+     - -
+     - 007_margins
+   * - 22
+     - as 20, with routed repairs in rounds of 60b96c7
+     - xbar_tile
+     - sign-off slack and electrical, PASS
+     - +7.7 (sign-off)
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - -
+     - 007_margins
+   * - 23
+     - d47b299
+     - xbar_tile
+     - sign-off slack and electrical, PASS
+     - +8.5 (sign-off)
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 8,598
+     - 007_margins
+   * - 24
+     - 732ec3a, from an empty build folder
+     - both
+     - make signoff, SIGNOFF FAIL on the partition's port skew (49.1 ps against 47.1 ps); stopped before the top's verdict
+     - +7.7 (partition, sign-off)
+     - 0
+     -
+     - 0
+     - 0
+     - 5,846 and 8,598
+     - 007_margins
+   * - 25
+     - 438135f, from an empty build folder
+     - both
+     - make signoff: partition SIGNOFF PASS and release PASS, top SIGNOFF FAIL on levels (run order)
+     - +11.4 and +9.6 (sign-off)
+     - 0
+     - +10.6 and +8.0
+     - 0
+     - 0
+     - 5,558 and 8,041
+     - 007_margins

@@ -208,8 +208,10 @@ check-bumps:
 	python3 scripts/bump_sources.py $(B)/xbar_tile/final/xbar_tile.def $(B)/xbar_tile/checks/power.toml
 	diff -q $(B)/xbar_tile/checks/power.toml signoff/xbar_tile.power.toml
 check-margins: stage-slack-column_pair stage-slack-xbar_tile
-	tclsh scripts/check_margins.tcl column_pair $(B)/column_pair $(B)/signoff/column_pair
-	tclsh scripts/check_margins.tcl xbar_tile $(B)/xbar_tile $(B)/signoff/xbar_tile
+	status=0; \
+	tclsh scripts/check_margins.tcl column_pair $(B)/column_pair $(B)/signoff/column_pair || status=1; \
+	tclsh scripts/check_margins.tcl xbar_tile $(B)/xbar_tile $(B)/signoff/xbar_tile || status=1; \
+	exit $$status
 check-ir-split:
 	python3 scripts/check_ir_split.py $(B)/signoff/xbar_tile/report.json $(B)/signoff/column_pair/report.json
 check-scan-shift:

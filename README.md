@@ -117,7 +117,7 @@ four-state simulation and equivalence checking, and their versions, are listed i
 
 ## Release
 
-Release 1.0 is the tag `v1.0`, on the commit that adds this section; its layouts are those of run 25 (commit
+Release 1.0 is the tag `v1.0`; its layouts are those of run 25 (commit
 438135f, with the Makefile's sign-off order fixed in ef49c47). It is released from the best routed database of the
 final closure work, and it is not signed off:
 

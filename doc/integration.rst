@@ -16,7 +16,8 @@ Figures name the run that they come from, as listed in the table of runs in
 ``runs/``. The current layouts are those of run 25, built from an empty build
 folder on commit 438135f and handed off as release 1.0. The sign-off command
 passed the partition (also with ``--release``); the top passed every check
-but ``levels``, which its run reached before the partition's verdict existed,
+but ``levels``, which its run reached before the partition's verdict existed
+(its release run then passed ``levels`` and failed only ``record``),
 and a flat own check finds the top's clock insertion 3.4 ps over 595 ps (see
 Known limits).
 
@@ -640,7 +641,8 @@ Known limits
 * The design is not signed off (run 25). The partition passes sign-off and
   its release bars. The top passes every sign-off check but ``levels``,
   whose failure came from the order of the two sign-off runs; its release
-  run was not finished. The project's own checks miss the flat clock
+  run passed every check of the design and failed only ``record``, against
+  the power that the misordered run recorded. The project's own checks miss the flat clock
   insertion (598.4 ps against 595 ps, at a partition's entry register), the
   RC fit of the 200 worst top nets (53 beyond 10%) and the stage margins
   (``signoff/pending``).

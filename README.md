@@ -23,8 +23,9 @@ In detail, one `make -j2 signoff` run (run 25), started from an empty build fold
 - `xbar_tile`: SIGNOFF FAIL, 27 checks passed and `levels` failed ("no run of its own has judged this GDS"),
   because the Makefile started the top's sign-off beside the partition's and the top's run looked for the
   partition's verdict before it was written. The Makefile now runs them in order (commit ef49c47); the layouts
-  are unchanged. The top's `signoff run --release`, started after the partition's verdict, had not finished
-  its DRC when this release was made, so no top run has yet given SIGNOFF PASS on these layouts;
+  are unchanged. The top's `signoff run --release`, started after the partition's verdict, passed 28 checks,
+  `levels` and `drc` among them, and failed only `record`: it compares its power, 462.28 mW, with the 147.94 mW
+  that the misordered run recorded. So no top run has given SIGNOFF PASS on these layouts;
 - the figures of both levels recorded by `--record` in [runs/signoff.csv](runs/signoff.csv).
 
 The project's own checks on the same build fail on three targets, each in [signoff/pending](signoff/pending) with its
@@ -50,7 +51,7 @@ with 5% OCV for setup and at FF and SS for hold. Figures that rest on the typica
 
 | Target | Limit | column_pair | xbar_tile |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, release PASS | FAIL on `levels` only (run order); release run not finished |
+| Sign-off verdict | SIGNOFF PASS | PASS, release PASS | FAIL on `levels` only (run order); release run FAIL on `record` only |
 | Setup slack at SS, 941.18 ps clock (sign-off) | 0 ps or more | +11.4 ps | +9.6 ps |
 | Hold slack at FF and SS (sign-off) | 0 ps or more | +10.6 ps | +8.0 ps |
 | Throughput, every row and column | 100% | 100% (testbench) | 100% (testbench) |
@@ -65,7 +66,7 @@ with 5% OCV for setup and at FF and SS for hold. Figures that rest on the typica
 | RC fit of the 200 worst top nets | 10% | | 53 of 200 beyond 10%, mean 7.5% (open) |
 | Stage setup margins by class (place, clock tree, route) | from measured drift | 3 of 9 missed (open) | 4 of 9 missed (open) |
 | Router violations, DRC | 0 | 0, PASS | 0, PASS |
-| Power at the workload (TT) | | 78.6 mW | about 462 mW (147.9 mW own, partitions left out by the run order, plus 4 x 78.6 mW) |
+| Power at the workload (TT) | | 78.6 mW | 462.3 mW (release run) |
 | Placed cells (logic, repair, hold and clock cells; without taps and fill) | about 26,000 and 18,000 planned | 38,531 | 65,758 |
 
 Placed cells by class (`scripts/count_cells.tcl`, run 25):
@@ -124,8 +125,8 @@ final closure work, and it is not signed off:
 - `column_pair` is signed off by the sign-off command: SIGNOFF PASS in run 25 and `signoff run --release` PASS
   (28 checks, 28.5 minutes), with every figure equal to the README's above (the runs differ only in the
   simulation's run time).
-- `xbar_tile` is not: its sign-off run failed `levels` only, from the run order, and its release run had not
-  finished when the release was made. Its open items, with figure and cause, are in
+- `xbar_tile` is not: its sign-off run failed `levels` only, from the run order, and its release run (105
+  minutes) failed `record` only, against the power that the misordered run recorded. Its open items, with figure and cause, are in
   [signoff/pending](signoff/pending): flat clock insertion 598.4 ps against 595 ps, the RC fit (53 of 200 nets beyond
   10%) and the stage margins (7 of 18 stage classes over both levels).
 

@@ -239,7 +239,11 @@ run, and took 105 minutes:
 
 Every check of the design passed; the one failure compares the run's power
 with the figure that the misordered run recorded, which left out the
-partitions. ``make handoff`` then built and checked the views
+partitions. Against the README's figures from the make run, the release run
+differs only where the partitions count: power 462.3 mW against 147.9 mW,
+memory and partition power 432.9 mW against 118.5 mW, and static drop
+6.45 mV (0.92%) against 6.40 mV (0.91%) on ``VDD``. Setup, hold, cells, area
+and every other figure are equal. ``make handoff`` then built and checked the views
 of both levels from run 25 (exit 0, 1 minute).
 
 The own checks of run 25:

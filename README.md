@@ -60,7 +60,7 @@ with 5% OCV for setup and at FF and SS for hold. Figures that rest on the typica
 | Clock insertion from the clk pin, flat | 595 ps | | 598.4 ps (own check, open) |
 | Clock skew over all registers, flat | 100 ps | 36.5 ps (own registers) | 78.2 ps (own check) |
 | SLVT share of cells | 32% | 10.3% | 13.8% |
-| Static IR drop | 0.6% partition, 1.4% top, 2% both | 0.42% VDD, 0.39% VSS (estimate) | 0.91% VDD, 0.69% VSS (estimate); 1.33% VDD, 1.08% VSS with the partition's |
+| Static IR drop | 0.6% partition, 1.4% top, 2% both | 0.42% VDD, 0.39% VSS (estimate) | 0.91% VDD, 0.69% VSS (estimate; 0.92% VDD in the release run, with the partitions' power); 1.33% VDD, 1.08% VSS with the partition's |
 | Outline (die area) | 58,570 and 377,914 um2 | 58,569 um2 | 377,914 um2 |
 | Channels between partitions | 12 um | | 11.8 um |
 | RC fit of the 200 worst top nets | 10% | | 53 of 200 beyond 10%, mean 7.5% (open) |

@@ -159,6 +159,15 @@ set partition_skew_limit 60
 set partition_output_credit 50
 set partition_skew_buffer BUFx4f_ASAP7_75t_SL
 set partition_skew_buffers 8
+# The first buffer is taken to add 16 ps, the next as many as the ones before added on average (14.3 to 14.5 ps in
+# run 25).
+set partition_skew_step 16
+# The delay ends 15 ps short of the flat insertion limit of 595 ps at the partition's latest register, as the
+# placed tree with the partition's view gives it. From the placed tree to the routed flat check the figure moved
+# by -12.1 ps (run 25, u_pair0), -16.5 ps (run 26, u_pair0) and +12.9 ps (run 27, u_pair3, whose last tree wire of
+# 160 um took 49 ps routed against 22 ps placed); the margin covers the largest rise.
+set partition_insertion_limit 595
+set partition_insertion_margin 15
 # Hold repairs keep 6 ps in hand, 2.5 times the largest loss measured from the flow's last hold slack to
 # sign-off's at FF (2.4 ps in the partition).
 set hold_margin 6

@@ -83,6 +83,64 @@ if {[info exists partition_skew_limit]} {
     }
     return [expr {($early + $late) / 2.0}]
   }
+  # The insertion inside a partition, from its slow view's max_clock_tree_path at the slew at its clock pin
+  # The view is written from the routed partition with its extraction and without derates, so the pin's late
+  # arrival plus this figure is the flat insertion of the partition's latest register (run 25: 598.7 ps so, 598.4 ps
+  # in the flat check).
+  proc partition_internal {slew} {
+    global tech partition_master
+    set view [lsearch -inline -glob $tech(macro_libs,slow) */${partition_master}_slow.lib]
+    if {$view eq ""} {
+      error "cts: no slow view of $partition_master"
+    }
+    set stream [open $view]
+    set text [read $stream]
+    close $stream
+    set pattern {timing_type\s*:\s*max_clock_tree_path\s*;\s*cell_rise\s*\((\w+)\)\s*\{\s*values\s*\(\s*"([^"]+)"}
+    if {![regexp $pattern $text -> template values]} {
+      error "cts: no max_clock_tree_path in $view"
+    }
+    set pattern [string map [list @T $template] \
+      {lu_table_template\(@T\)\s*\{\s*variable_1\s*:\s*input_net_transition\s*;\s*index_1\s*\(\s*"([^"]+)"}]
+    if {![regexp $pattern $text -> index]} {
+      error "cts: no slew index for $template in $view"
+    }
+    set index [split [string map {" " ""} $index] ,]
+    set values [split [string map {" " ""} $values] ,]
+    if {[llength $index] != [llength $values] || [llength $index] < 2} {
+      error "cts: the max_clock_tree_path table of $view does not match its index"
+    }
+    # Interpolate linearly, and extrapolate from the nearest two points outside the table
+    set i 1
+    while {$i < [llength $index] - 1 && $slew > [lindex $index $i]} {
+      incr i
+    }
+    set x0 [lindex $index [expr {$i - 1}]]
+    set x1 [lindex $index $i]
+    set y0 [lindex $values [expr {$i - 1}]]
+    set y1 [lindex $values $i]
+    return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+  }
+  proc partition_late {pin} {
+    with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+    if {![regexp {\(clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
+      error "cts: no rising clk arrival at [get_full_name $pin]"
+    }
+    return $late
+  }
+  # The flat insertion at each partition's latest register, read without derates as the limit is read
+  unset_timing_derate
+  set partition_flat [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] eq $partition_master} {
+      set pin [get_pins [$inst getName]/$partition_clock_pin]
+      dict set partition_flat [$inst getName] \
+        [expr {[partition_late $pin] + [partition_internal [get_property $pin slew_max_rise]]}]
+    }
+  }
+  read_constraints
+  estimate_parasitics -placement
+
   set skew_buffer_master [$db findMaster $partition_skew_buffer]
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ne $partition_master} {
@@ -125,23 +183,36 @@ if {[info exists partition_skew_limit]} {
       error "cts: $name has no timed path in or out"
     }
     set shift [expr {min($partition_skew_limit, ($slack_out - $slack_in) / 2.0)}]
+    # The delay stops where the partition's latest register would come nearer the flat insertion limit than the
+    # margin. Without this bound, run 25 delayed u_pair0 by 43 ps and its entry registers ended 3.4 ps over it.
+    set flat [dict get $partition_flat $name]
+    set room [expr {$partition_insertion_limit - $partition_insertion_margin - $flat}]
     set start [partition_arrival $clock_pin]
     set added 0
+    set step $partition_skew_step
     if {$shift >= 2.0} {
       lassign [[$inst findITerm $partition_clock_pin] getAvgXY] found x y
       set dbu [$block getDbUnitsPerMicron]
-      while {[partition_arrival $clock_pin] - $start < $shift && $added < $partition_skew_buffers} {
+      while {[partition_arrival $clock_pin] - $start < $shift && [partition_arrival $clock_pin] - $start + $step <= $room \
+          && $added < $partition_skew_buffers} {
         insert_buffer -buffer_cell $partition_skew_buffer -load_pins [list $clock_pin] \
           -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
           -buffer_name ${label}_clock_delay -net_name ${label}_clock_delay
         incr added
         estimate_parasitics -placement
+        set step [expr {([partition_arrival $clock_pin] - $start) / $added}]
       }
     }
-    puts [format "cts: %s in %.1f ps, out %.1f ps with the output credit, clock %.1f ps later by %d buffers (asked %.1f)" \
-      $name $slack_in $slack_out [expr {[partition_arrival $clock_pin] - $start}] $added $shift]
+    set delay [expr {[partition_arrival $clock_pin] - $start}]
+    puts [format "cts: %s in %.1f ps, out %.1f ps with the output credit, clock %.1f ps later by %d buffers (asked %.1f, room %.1f from a flat insertion of %.1f ps)" \
+      $name $slack_in $slack_out $delay $added $shift $room $flat]
   }
   detailed_placement
+  estimate_parasitics -placement
+  # Record the flat insertion that the tree now gives, without derates
+  unset_timing_derate
+  report_clock_latency -include_internal_latency -scene slow -digits 1 > $build/reports/4_cts.insertion.rpt
+  read_constraints
   estimate_parasitics -placement
 }
 

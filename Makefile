@@ -183,7 +183,7 @@ stage-slack-%: $(foreach stage,$(MARGIN_STAGES),$(foreach mode,$(MODES),$(B)/%/r
 FLAT = TOP_NETLIST=$(B)/xbar_tile/final/xbar_tile.v TOP_SPEF=$(B)/xbar_tile/final/xbar_tile_slow.spef \
 	PAIR_NETLIST=$(B)/column_pair/final/column_pair.v PAIR_SPEF=$(B)/column_pair/final/column_pair_slow.spef
 # Each check is a target of its own, so that make -k runs every one and still fails when one fails.
-OWN_CHECKS := check-floorplan check-slvt check-clock check-rc-fit check-cells check-drift check-bumps check-margins \
+OWN_CHECKS := check-floorplan check-slvt check-clock check-flat-timing check-rc-fit check-cells check-drift check-bumps check-margins \
 	check-ir-split check-scan-shift check-four-state
 .PHONY: $(OWN_CHECKS)
 checks: $(OWN_CHECKS)
@@ -195,6 +195,19 @@ check-slvt:
 	DB=$(B)/xbar_tile/8_finish.odb $(call PNR,xbar_tile,scripts/check_slvt.tcl)
 check-clock:
 	$(FLAT) $(call PNR,xbar_tile,scripts/check_clock.tcl)
+# Flat setup and hold of both levels in each mode at SS and FF, on sign-off's netlists and extraction
+FLAT_TIMING := $(foreach mode,$(MODES),$(foreach corner,SS FF,check-flat-timing-$(mode)-$(corner)))
+.PHONY: check-flat-timing $(FLAT_TIMING)
+check-flat-timing: $(FLAT_TIMING)
+$(FLAT_TIMING): check-flat-timing-%:
+	mkdir -p $(B)/xbar_tile/checks
+	MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) \
+		TOP_NETLIST=$(B)/signoff/xbar_tile/layout/final.v \
+		TOP_SPEF=$(B)/signoff/xbar_tile/parasitics/$(word 2,$(subst -, ,$*)).spef \
+		PAIR_NETLIST=$(B)/signoff/column_pair/layout/final.v \
+		PAIR_SPEF=$(B)/signoff/column_pair/parasitics/$(word 2,$(subst -, ,$*)).spef \
+		REPORT=$(B)/xbar_tile/checks/flat_timing_$*.rpt \
+		$(call PNR_LOG,xbar_tile,scripts/check_flat_timing.tcl,check_flat_timing_$*,2)
 check-rc-fit:
 	DB=$(B)/xbar_tile/8_finish.odb SPEF=$(B)/signoff/xbar_tile/parasitics/SS.spef $(call PNR,xbar_tile,scripts/check_rc_fit.tcl)
 check-cells:

@@ -171,14 +171,20 @@ set partition_insertion_margin 15
 # Hold repairs keep 6 ps in hand, 2.5 times the largest loss measured from the flow's last hold slack to
 # sign-off's at FF (2.4 ps in the partition).
 set hold_margin 6
-# The clocked data inputs keep 15 ps more hold in the flow, for the spread of the port budgets' reference clock.
-set port_hold_margin 15
-set port_hold_ports {row_data[*] row_valid[*] col_credit[*]}
+# The clocked data inputs keep no more hold than the other paths. An extra 15 ps on them (set after run 7) left
+# sign-off's hold at FF on these inputs at 43.2, 31.5 and 35.6 ps in runs 25, 26 and 28, while each picosecond of
+# hold at FF costs about 2.5 ps of setup at SS on the same path: in run 28 the hold buffers of row_data[491] took
+# 290 ps at SS and its setup missed by 6.3 ps at sign-off.
 # Slew repairs on the global route keep 20% in hand, because sign-off's extraction read the long north strip
 # nets up to 7% slower than the flow's and the routed repairs cannot add a repeater over a partition.
 set slew_margin 20
 # Setup repairs keep 15 ps in hand against differences between the flow's timing and sign-off's.
 set setup_margin 15
+# The threshold swaps on the routed database aim 30 ps: the setup margin and the 13 ps by which the flow's reading of
+# the clocked inputs exceeded sign-off's in run 30 (15.3 against 2.2 ps after swaps aimed at 15 ps). With both
+# corners in one session the flow counts the port budgets from one register for both; sign-off, one corner at a
+# time, takes a later one at SS. Aimed at 30 ps (run 31), 351 cells were swapped and sign-off read +14.8 ps.
+set swap_margin 30
 # Scan shift paths need a hold buffer at almost every flop, beyond the default cap of 20% of the cells.
 set hold_buffer_percent 60
 

@@ -84,6 +84,38 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
   eco_round $round
 }
+
+# Swap cells to a faster threshold voltage where setup still misses its margin
+# A cell's flavors share its footprint and pins, so a swap needs no new placement or routing. Rerouting in the
+# rounds above can take a long net round a crowded place: in run 29 the row bus path from u_row_bus.g_row[2] to
+# g_repeater[3] went from 4.2 ps to -45.5 ps in the flow's reading and -1.7 ps at sign-off, where a further round
+# would have rerouted again. A level may aim the swaps further than its setup margin (swap_margin).
+if {![info exists swap_margin]} {
+  set swap_margin $setup_margin
+}
+set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
+if {$setup_slack < $swap_margin} {
+  foreach inst [$block getInsts] {
+    set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  set count [llength [$block getInsts]]
+  repair_timing -setup -sequence vt_swap -match_cell_footprint -skip_cell_moves -setup_margin $swap_margin
+  set moved 0
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists before($name)] || [lrange $before($name) 1 2] ne [$inst getLocation]} {
+      incr moved
+    } elseif {[lindex $before($name) 0] ne [[$inst getMaster] getName]} {
+      incr swapped
+    }
+  }
+  if {$moved > 0 || [llength [$block getInsts]] != $count} {
+    error "eco: the threshold swaps moved or added $moved cells"
+  }
+  puts [format "eco: %d cells swapped to a faster threshold voltage, setup %.1f ps before and %.1f ps after, hold %.1f ps" \
+    $swapped $setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+}
 puts "eco: [sta::max_slew_violation_count] slew misses left on the extracted wires"
 puts "eco: hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps left, margin $hold_margin ps"
 

@@ -304,3 +304,32 @@ recorded yet.
        plan).
      - ``scripts/stage_slack.tcl`` and ``scripts/check_margins.tcl`` in
        ``make checks``.
+   * - 27
+     - The partitions' clock delays of row 25 were not bounded by the flat
+       insertion limit, and the latest partition register reached 598.4 ps
+       against 595 ps (run 25).
+     - serious
+     - The clock tree stage reads each partition's flat insertion from its
+       pin's arrival and its view's clock tree path, and stops the delay
+       15 ps short of the limit, the largest rise measured from the placed
+       tree to the routed flat check.
+     - ``scripts/check_clock.tcl`` in ``make checks``; runs 26 to 28 and 32.
+   * - 28
+     - The top's clocked inputs kept 15 ps more hold margin than other paths.
+       Sign-off read 31.5 to 43.2 ps of hold on them at FF, and the hold
+       buffers cost setup at SS: one input's seven buffers took 290 ps and
+       it missed setup at sign-off by 6.3 ps (run 28).
+     - serious
+     - The inputs keep the hold margin of the other paths. The routed repair
+       stage ends with threshold swaps, which move no cell, aimed 30 ps above
+       zero where the rerouting of the repairs left setup short.
+     - Sign-off's slack check of runs 29 to 32.
+   * - 29
+     - Nothing timed setup and hold flat across the hierarchy, so paths
+       inside the partitions never met the top's real clock tree.
+     - minor
+     - ``scripts/check_flat_timing.tcl`` times each mode at SS and FF on both
+       levels' netlists and extractions, and judges the paths between
+       registers; port paths are reported, since their budgets read
+       differently flat.
+     - ``make check-flat-timing`` in ``make checks``.

@@ -13,13 +13,10 @@ what you must provide around each tile, and how the flow that made it is set
 up.
 
 Figures name the run that they come from, as listed in the table of runs in
-``runs/``. The current layouts are those of run 25, built from an empty build
-folder on commit 438135f and handed off as release 1.0. The sign-off command
-passed the partition (also with ``--release``); the top passed every check
-but ``levels``, which its run reached before the partition's verdict existed
-(its release run then passed ``levels`` and failed only ``record``),
-and a flat own check finds the top's clock insertion 3.4 ps over 595 ps (see
-Known limits).
+``runs/``. The current layouts are those of run 32, built from an empty build
+folder on commit 5e7affd. The sign-off command passed both levels (SIGNOFF
+PASS, and ``--release`` PASS for the partition), and two targets of the
+project's own checks stay open (see Known limits).
 
 Instantiation
 -------------
@@ -124,7 +121,7 @@ set-up reads the partition's.
      - The constraints of each mode as the timer read them on the final
        layout, in one file each.
 
-Every file of the current build comes from the final databases of run 25 (``make handoff``, exit 0).
+Every file of the current build comes from the final databases of run 32 (``make handoff``, exit 0).
 
 Each Liberty view is written in a session of its own with only its corner
 loaded, from ``constraints/LEVEL_views.sdc``. That file reads the func
@@ -153,7 +150,7 @@ compared) fails too.
 
    * - Script
      - What it compares
-     - Run 25 layouts
+     - Run 32 layouts
    * - ``scripts/check_lef.tcl``
      - The LEF's name, size and origin against the die, every pin's
        direction and shapes against the layout's pin boxes, each supply pin's
@@ -165,12 +162,12 @@ compared) fails too.
        output port with a zero port delay, once on the layout with its
        parasitics and once on the Liberty view in a wrapper, with the same
        clocks, derates and loads. They may differ by 2 ps.
-     - PASS, worst 1.6 ps (top, SS) and 1.1 ps (partition, SS)
+     - PASS, worst 1.5 ps (top, SS) and 1.1 ps (partition, SS)
    * - ``scripts/check_netlist.tcl``
      - The hand-off netlist against the final database: ports and their
        directions, every instance and its master, and the net on every pin,
        supply pins included.
-     - PASS, 421,198 and 43,478 instances
+     - PASS, 419,199 and 43,478 instances
    * - ``scripts/check_sdc.tcl``
      - Each hand-off SDC read by the timer on the hand-off netlist, with every
        object that it names looked up. None may be unmatched.
@@ -198,7 +195,7 @@ Placing the tile
 Outline and pins
 ~~~~~~~~~~~~~~~~
 
-The tile is 777.6 um wide and 486.0 um tall (run 25). Its LEF blocks every
+The tile is 777.6 um wide and 486.0 um tall (run 32). Its LEF blocks every
 layer from M1 to M9 over the whole die, so the plane routes signals only in
 the channels between tiles. Signal pins are 24 nm wide and 84 nm deep at the
 die edge.
@@ -245,7 +242,7 @@ Clock
 ~~~~~
 
 ``clk`` enters at the north-east corner, where the plane's spine drops. The
-tile's tree adds this insertion between the pin and the registers (run 25):
+tile's tree adds this insertion between the pin and the registers (run 32):
 
 .. list-table::
    :header-rows: 1
@@ -256,24 +253,24 @@ tile's tree adds this insertion between the pin and the registers (run 25):
      - FF
      - Source
    * - Mean arrival at the top's registers
-     - 539.4 ps
-     - 432.9 ps
-     - 377.9 ps
+     - 554.8 ps
+     - 443.4 ps
+     - 384.3 ps
      - sign-off, clocks
-   * - Latest register, partitions included (over the 595 ps limit)
-     - 598.4 ps
+   * - Latest register, partitions included
+     - 572.1 ps
      -
      -
      - own check, flat
    * - Earliest register, partitions included
-     - 520.2 ps
+     - 518.5 ps
      -
      -
      - own check, flat
    * - Skew at port registers (``clk``)
-     - 15.6 ps
-     - 16.2 ps
-     - 18.1 ps
+     - 26.1 ps
+     - 25.4 ps
+     - 24.4 ps
      - sign-off, clocks (limit 47.1 ps)
    * - Skew at port registers (``reg_clk``)
      - 0.3 ps
@@ -282,12 +279,14 @@ tile's tree adds this insertion between the pin and the registers (run 25):
      - sign-off, clocks (limit 250 ps)
 
 The specification allows at most 595 ps of insertion from the corner pin and
-100 ps of skew over all registers (78.2 ps flat, run 25). Every tile adds the
+100 ps of skew over all registers (53.6 ps flat, run 32). Every tile adds the
 same insertion, so the skew that the spine leaves between the corner pins of
 two neighbouring tiles comes out of your share of each link's cycle. The Liberty views contain the insertion as
-clock tree path arcs. ``reg_clk`` has a small tree of its own (49.7 ps at SS,
-run 25). Each partition's clock pin is fed through two to four delay buffers
-beside it (29 to 56 ps in run 25), which balance its port paths.
+clock tree path arcs. ``reg_clk`` has a small tree of its own (49.6 ps at SS,
+run 32). The top may feed a partition's clock pin through delay buffers
+beside it to balance its port paths, bounded 15 ps short of the flat
+insertion limit; in run 32 only ``u_pair2`` has one (14.4 ps at the placed
+tree).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -352,8 +351,8 @@ must also give the hold time.
      - no hold check
 
 In shift and capture both clocks run at 10 ns and every port gets 20% of it.
-Sign-off met every budget in every mode at SS, TT and FF (run 25: setup slack
-+9.6 ps, hold slack +8.0 ps).
+Sign-off met every budget in every mode at SS, TT and FF (run 32: setup slack
++14.8 ps, hold slack +7.3 ps).
 
 Supplies and feed points
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -371,9 +370,9 @@ The static drop is budgeted at 1.4% in the top and 0.6% in a partition, which
 adds up to the specification's 2% for the tile. Sign-off adds the
 specification's 1.5 mW to each memory's own power at the workload. The tile's
 figures assume ideal supplies at the feed points, so any drop in the bumps
-and package comes on top. In run 25 the top's drop was 0.91% on ``VDD`` and
-0.69% on ``VSS``, and the partition's 0.42% and 0.39%, so the two add to
-1.33% and 1.08%.
+and package comes on top. In run 32 the top's drop was 0.92% on ``VDD`` and
+0.74% on ``VSS``, and the partition's 0.42% and 0.39%, so the two add to
+1.34% and 1.14%.
 
 Power
 ~~~~~
@@ -386,13 +385,13 @@ with ``clk`` at 941.18 ps and ``reg_clk`` at 5 ns.
    :header-rows: 1
 
    * - Figure
-     - Tile (run 15)
-     - One partition (run 25)
+     - Tile (run 32)
+     - One partition (run 32)
    * - Total at the workload
-     - 462.6 mW
+     - 462.7 mW
      - 78.6 mW
    * - Memories and partitions
-     - 432.7 mW
+     - 432.9 mW
      - 72.0 mW
    * - Leakage of the standard cells
      - 2.2 mW
@@ -401,10 +400,7 @@ with ``clk`` at 941.18 ps and ``reg_clk`` at 5 ns.
      - 2,952 ns
      -
 
-The tile's column is from run 15: the top's sign-off run of run 25 started
-before the partition's verdict existed and left the partitions out (147.9 mW
-for the top's own cells and memories); with four partitions at 78.6 mW that
-makes about 462 mW. 64 tiles at this workload take about 29.6 W. About 88% of the tile's power
+64 tiles at this workload take about 29.6 W. About 88% of the tile's power
 is the memories' own (the 16 row buffer memories and the 64 crosspoint
 memories), taken from their typical-only Liberty views, so these figures are
 estimates.
@@ -499,7 +495,7 @@ chain holds at most 1,000 flip-flops of one clock domain, and the chains of a
 partition about 660 each at read-ahead depth 1. The chains are stitched after
 placement, so the RTL ties the scan outputs to 0 and only the netlist and the
 views have them. Each chain starts and ends at the north edge. The project's
-scan shift simulation passed through all 60 chains on the layouts of run 25.
+scan shift simulation passed through all 60 chains on the layouts of run 32.
 
 Flow set-up
 -----------
@@ -586,9 +582,9 @@ and clocks. The fitted table, ``flow/tech/rc_fit.tcl``, holds the layer and
 via values fitted to the extraction of routed layouts, and the generator
 takes them into ``rc.tcl``. Layers that the table leaves out keep the kit's
 values, and M8 and M9 take their resistance from the kit's extraction rules.
-The layouts of runs 15 and 25 were built with the table fitted to run 15's
+The layouts of runs 15 to 32 were built with the table fitted to run 15's
 extraction, and the RC fit of the 200 worst top nets still missed (23 nets
-beyond 10% in run 15, 53 in run 25).
+beyond 10% in run 15, 53 in run 25, 23 in run 32).
 
 Stage margins
 ~~~~~~~~~~~~~
@@ -617,7 +613,7 @@ negative margin means that the class always gained slack by sign-off.
      - -8 / 6 / -29
      - -14 / 18 / -54
 
-Run 25 misses 3 of the 9 in the partition and 4 of the 9 at the top (the
+Run 32 misses 3 of the 9 in the partition and 1 of the 9 at the top (the
 plan, Cell mix and stage margins), while sign-off passed setup at both
 levels. Treat the margins as measured drift, not as a guarantee.
 
@@ -638,14 +634,10 @@ pins.
 Known limits
 ------------
 
-* The design is not signed off (run 25). The partition passes sign-off and
-  its release bars. The top passes every sign-off check but ``levels``,
-  whose failure came from the order of the two sign-off runs; its release
-  run passed every check of the design and failed only ``record``, against
-  the power that the misordered run recorded. The project's own checks miss the flat clock
-  insertion (598.4 ps against 595 ps, at a partition's entry register), the
-  RC fit of the 200 worst top nets (53 beyond 10%) and the stage margins
-  (``signoff/pending``).
+* Both levels pass the sign-off command (run 32), but the design is not
+  signed off against every target: the project's own checks miss the RC fit
+  of the 200 worst top nets (23 beyond 10%) and the stage margins (4 of 18
+  stage classes), both in ``signoff/pending``.
 * With ``XP_CREDIT_LIMIT`` below 9, a single row streaming to a single column
   can't reach full rate.
 * A bad column credit is detected only when its column has no flit in flight.

@@ -908,10 +908,17 @@ ask for it.
   more slack than the worst path into it, buffers (``BUFx4f``, SLVT) go beside
   its clock pin until its clock arrives half the difference later, at most
   60 ps and eight buffers, with the paths to output ports credited by the
-  50 ps that sign-off reads them better (Cell mix and stage margins). In the
-  final layouts (run 25) the partitions got two to four buffers and 29 to
-  56 ps. This delay is not bounded by the flat insertion limit, and with
-  it the latest partition register reached 598.4 ps against 595 ps.
+  50 ps that sign-off reads them better (Cell mix and stage margins). The
+  delay is bounded by the flat insertion limit: the stage reads each
+  partition's latest register as the pin's late arrival without derates
+  plus the partition view's ``max_clock_tree_path`` at the pin's slew, and
+  stops 15 ps short of 595 ps. From the placed tree to the routed flat check
+  that figure moved by -16.5 to +12.9 ps in runs 25 to 27, and the margin
+  covers the largest rise. Without the bound (run 25) the partitions got two
+  to four buffers and 29 to 56 ps, and the latest partition register
+  reached 598.4 ps. With it, in run 31, u_pair2 got one buffer (15.0 ps), the
+  others none, and the flat insertion is 569.8 ps; the partitions' column
+  credit inputs still meet sign-off with their smaller delays.
 - In the partition, each clock gate whose enable holds less than 20 ps. A
   gate sits high in the tree, about 160 ps ahead of the registers' mean, from
   which the input budgets count, so the entry gates' enables from
@@ -1278,8 +1285,9 @@ final check is made on layouts that none of the margins was set from. The
 layout tool gave the same layouts at 4, 6 and 8 threads, so more samples of
 one flow could not be drawn that way.
 
-Run 25, the final layouts, against these margins (ps, stage slack and
-margin, a miss marked):
+Run 32, the final layouts, against these margins (ps, stage slack and
+margin, a miss marked). The partition's layout is that of run 25, rebuilt
+unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -1296,41 +1304,59 @@ margin, a miss marked):
      - 101.9 / 59
      - 33.8 / 35, miss
      - 77.2 / 34
-     - -138.8 / 30, miss
-     - 89.5 / 85
+     - -137.8 / 30, miss
+     - 95.1 / 85
      - 101.2 / 31
    * - Clock tree
      - 5.4 / 62, miss
      - 0.1 / 16, miss
      - 27.8 / -9
-     - 31.5 / 50, miss
-     - 47.0 / 20
-     - 15.2 / -50
+     - 73.5 / 50
+     - 26.0 / 20
+     - 50.0 / -50
    * - Routed repairs
      - 45.2 / -8
      - 16.5 / 6
      - 27.1 / -29
-     - -36.2 / -14, miss
-     - 5.9 / 18, miss
-     - 24.0 / -54
+     - 31.5 / -14
+     - 22.0 / 18
+     - 52.8 / -54
    * - Sign-off
      - 68.9
      - 11.4
      - 62.6
-     - 24.4
-     - 9.6
-     - 76.7
+     - 49.9
+     - 14.8
+     - 109.7
 
-Seven of eighteen stage classes miss, and sign-off passed setup at both
-levels (+11.4 and +9.6 ps). The drift of one class between the flow and
-sign-off varies by up to 60 ps from layout to layout, more than the flow's
+Four of eighteen stage classes miss (seven in run 25), and sign-off passed
+setup at both levels (+11.4 and +14.8 ps). At the top only the placed
+register paths miss: a register file read path (``u_reg_file.g_unit[7]``,
+``col_limit_value[2]`` to ``read_word[2]``) whose 66.5 fF net the placement
+stage's repair leaves at 315 ps of slew into an ``OA332x1`` (455 ps), which the
+clock tree stage's repair brings to +73.5 ps. The threshold swaps after the
+routed repairs (run 31 on) took the routed register and input classes above
+their margins. The drift of one class between the flow and sign-off varied
+by up to 60 ps from layout to layout in runs 16 to 25, more than the flow's
 closure at any stage, so margins set from a handful of runs do not hold on
 the next one. The target stays open in ``signoff/pending``. Three attempts
-were made: one margin a stage from the flow's own figures (runs 4 to 9,
-checked in run 15),
-margins by class with each stage timed as sign-off times it (runs 16 to 22),
-and the partition clock balance struck as sign-off sees the ports (run 23
-on).
+were made before run 25: one margin a stage from the flow's own figures
+(runs 4 to 9, checked in run 15), margins by class with each stage timed as
+sign-off times it (runs 16 to 22), and the partition clock balance struck
+as sign-off sees the ports (run 23 on).
+
+Routed threshold swaps
+^^^^^^^^^^^^^^^^^^^^^^
+
+The routed repair stage ends with setup repair by threshold swaps only: a
+cell's flavors share its footprint and pins, so no cell moves and no net is
+rerouted, and the stage fails if a cell moved or was added. The repairs'
+rerouting can take a long net round a crowded place and undo their own gain
+(run 29: a row bus path from +4.2 to -45.5 ps in the flow), and a further
+round would reroute again. The top aims the swaps at 30 ps: its setup margin
+and the 13 ps by which the flow's two-corner reading of the clocked inputs
+exceeded sign-off's in run 30. Run 32 swapped 4 cells, run 31 351. The
+partition's routed repairs end above its margin of 0 ps and swap nothing.
 
 The free-mode figures of the earlier runs (``scripts/stage_drift.tcl``) are
 kept in the run records. In runs 4 to 9 the flow's worst setup slack after
@@ -1345,8 +1371,8 @@ Hold margin
 ~~~~~~~~~~~
 
 The flow repairs hold at both corners in one session until every path holds
-by the hold margin, 6 ps at both levels and 15 ps on the top's clocked data
-inputs (``row_data``, ``row_valid`` and ``col_credit``). Sign-off then times
+by the hold margin, 6 ps at both levels. Until run 28 the top's clocked data
+inputs (``row_data``, ``row_valid`` and ``col_credit``) kept 15 ps. Sign-off then times
 each corner alone. The margin must cover what sign-off takes away from the
 flow's final hold slack, which was measured as follows.
 
@@ -1392,9 +1418,17 @@ therefore 6 ps, 2.5 times that loss, which leaves sign-off at least 3.6 ps
 above zero and takes away the hold buffers that the earlier 10 ps added. On the
 clocked data inputs the loss was 12.3 ps in run 7, because with both corners
 in one session the flow counts the port budgets of both corners from one
-register's clock. The 15 ps on those inputs covers that loss with 2.7 ps to
-spare. Hold in flat timing across the hierarchy was not compared with these
-figures.
+register's clock, and the inputs got 15 ps. In runs 25, 26 and 28 sign-off's
+hold at FF on those inputs was 43.2, 31.5 and 35.6 ps instead: the flow's
+mean register arrival, from which the budgets count, was 11 ps earlier than
+sign-off's at both corners in run 28, so the flow read those inputs' hold
+worse than sign-off. Each picosecond of hold at FF costs about 2.5 ps of
+setup at SS on the same path, and in run 28 an input with seven hold buffers
+(290 ps at SS) missed setup at sign-off by 6.3 ps. From run 29 the inputs
+keep the margin of the other paths, and sign-off's hold at FF on them is
+23.9 ps (run 31). Hold in flat timing across the hierarchy is the own check
+``check-flat-timing`` (Verification): on run 25 it read 10.6 ps at FF
+inside a partition, the partition's own sign-off figure.
 
 Protocol models
 ---------------
@@ -1587,12 +1621,13 @@ Status
 ------
 
 The protocol models have been run and pass. Both levels have been taken from
-synthesis to GDS at R = 1. The partition passes the sign-off command on its
-final layout. The top meets setup (+25.1 ps) and hold (+10.0 ps) at sign-off
-in every mode, with a flat clock insertion of 556.8 ps and a skew of 47 ps,
-but misses static IR drop at the row buffer memories (5.2% against 1.4%) and
-the slew limit on two pins by 1.1 ps (Closing the top). Figures that rest on
-the SRAM views are estimates.
+synthesis to GDS at R = 1 and pass the sign-off command on one commit: run 32
+(``make signoff`` from an empty build folder on commit 5e7affd) gave SIGNOFF
+PASS for the partition and for the top, with setup at +11.4 and +14.8 ps and
+hold at +10.6 and +7.3 ps, a flat clock insertion of 572.1 ps and a flat skew
+of 53.6 ps. Two targets that the command does not measure stay open: the RC
+fit of the 200 worst top nets and the stage margins (Cell mix and stage
+margins). Figures that rest on the SRAM views are estimates.
 
 RTL freeze is declared at commit d6148ac. Any later RTL change needs a reason
 from a report, a review or a failing test. The outline was set from the

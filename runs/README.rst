@@ -300,3 +300,80 @@ the standard cell area.
      - 0
      - 5,558 and 8,041
      - 007_margins
+   * - 26
+     - 2913795 with a bound margin of 10 ps, from run 25's placement
+     - xbar_tile
+     - sign-off slack and electrical, PASS; flat insertion 566.2 ps
+     - +21.4 (sign-off)
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - -
+     - 008_flat_clock
+   * - 27
+     - 2913795 with a bound margin of 5 ps, from run 25's placement
+     - xbar_tile
+     - routed; flat insertion 596.7 ps, FAIL
+     - +11.6
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - -
+     - 008_flat_clock
+   * - 28
+     - 2913795, from run 25's placement
+     - xbar_tile
+     - sign-off slack FAIL on 21 input paths; flat insertion 567.9 ps
+     - -6.3 (sign-off)
+     - 
+     - +8.0
+     - 0
+     - 0
+     - -
+     - 008_flat_clock
+   * - 29
+     - 5e7affd without the threshold swaps, from run 25's placement
+     - xbar_tile
+     - sign-off slack FAIL on one row bus path; flat insertion 569.8 ps
+     - -1.7 (sign-off)
+     - 
+     - +7.9
+     - 0
+     - 0
+     - -
+     - 008_flat_clock
+   * - 30
+     - 5e7affd with swaps aimed at 15 ps, from run 29's routing
+     - xbar_tile
+     - sign-off slack and electrical, PASS
+     - +2.2 (sign-off)
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - -
+     - 008_flat_clock
+   * - 31
+     - 5e7affd, from run 29's routing
+     - xbar_tile
+     - sign-off slack and electrical, PASS
+     - +14.8 (sign-off)
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - -
+     - 008_flat_clock
+   * - 32
+     - 5e7affd, from an empty build folder
+     - both
+     - make signoff: SIGNOFF PASS at both levels; own checks miss the RC fit and the stage margins
+     - +11.4 and +14.8 (sign-off)
+     - 0
+     - +10.6 and +7.3
+     - 0
+     - 0
+     - 5,558 and 8,255
+     - 008_flat_clock

@@ -676,8 +676,9 @@ in no class or when the classes do not add up to sign-off's ``placed_cells``.
 Run 15, with the hold margin cut to 6 ps and the fitted RC table, placed
 39,841 cells in the partition and 61,914 at the top, of which 8,929 and
 14,201 are hold buffers (10,613 and 14,935 before). Run 25 placed 38,531 and
-65,758, of which 7,777 and 16,236 are hold buffers; the README gives its
-table by class.
+65,758, of which 7,777 and 16,236 are hold buffers. Run 32 placed the same
+38,531 in the partition and 64,310 at the top, of which 15,615 are hold
+buffers; the README gives its table by class.
 
 The classes are told apart as follows.
 
@@ -916,9 +917,10 @@ ask for it.
   that figure moved by -16.5 to +12.9 ps in runs 25 to 27, and the margin
   covers the largest rise. Without the bound (run 25) the partitions got two
   to four buffers and 29 to 56 ps, and the latest partition register
-  reached 598.4 ps. With it, in run 31, u_pair2 got one buffer (15.0 ps), the
-  others none, and the flat insertion is 569.8 ps; the partitions' column
-  credit inputs still meet sign-off with their smaller delays.
+  reached 598.4 ps. With it, in run 32, u_pair2 got one buffer (14.4 ps), the
+  others none, and the flat insertion is 572.1 ps; the partitions' column
+  credit inputs still meet sign-off with their smaller delays (+14.8 ps at
+  u_pair2, the top's worst setup path).
 - In the partition, each clock gate whose enable holds less than 20 ps. A
   gate sits high in the tree, about 160 ps ahead of the registers' mean, from
   which the input budgets count, so the entry gates' enables from
@@ -1426,7 +1428,8 @@ worse than sign-off. Each picosecond of hold at FF costs about 2.5 ps of
 setup at SS on the same path, and in run 28 an input with seven hold buffers
 (290 ps at SS) missed setup at sign-off by 6.3 ps. From run 29 the inputs
 keep the margin of the other paths, and sign-off's hold at FF on them is
-23.9 ps (run 31). Hold in flat timing across the hierarchy is the own check
+23.9 ps in run 31 and 16.0 ps in run 32 (on the enable of a row's input
+clock gate). Hold in flat timing across the hierarchy is the own check
 ``check-flat-timing`` (Verification): on run 25 it read 10.6 ps at FF
 inside a partition, the partition's own sign-off figure.
 

@@ -200,6 +200,14 @@ The own checks on the same build:
    check_margins: column_pair 3 of 9 classes FAIL, xbar_tile 1 of 9 (3_place registers -137.8 ps, margin 30 ps)
    SCAN SHIFT PASS total_length=41172 (60 chains, 0 errors)
 
+After run 32, ``signoff run --release`` on the same build, each level with an
+output folder of its own, passed both levels:
+
+.. code-block:: text
+
+   SIGNOFF PASS column_pair: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS xbar_tile: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 Floorplan, cell classes, bump feed points and the four-state reset run
 passed as well. The stage margins met at the top are the clock tree and
 routing classes that missed in run 25; the one left is the placed register

@@ -19,7 +19,7 @@ Both levels pass the sign-off command on one commit. One `make -j2 signoff` run 
 build folder on commit 5e7affd, gave:
 
 - `column_pair`: SIGNOFF PASS (28 checks passed), and then `signoff run --release` PASS (29 checks passed);
-- `xbar_tile`: SIGNOFF PASS (29 checks passed);
+- `xbar_tile`: SIGNOFF PASS (29 checks passed), and then `signoff run --release` PASS (30 checks passed);
 - the figures of both levels recorded by `--record` in [runs/signoff.csv](runs/signoff.csv).
 
 The design is still not signed off against every target of the specification. Two targets that the sign-off
@@ -45,7 +45,7 @@ with 5% OCV for setup and at FF and SS for hold. Figures that rest on the typica
 
 | Target | Limit | column_pair | xbar_tile |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, release PASS | PASS |
+| Sign-off verdict | SIGNOFF PASS | PASS, release PASS | PASS, release PASS |
 | Setup slack at SS, 941.18 ps clock (sign-off) | 0 ps or more | +11.4 ps | +14.8 ps |
 | Hold slack at FF and SS (sign-off) | 0 ps or more | +10.6 ps | +7.3 ps |
 | Flat setup and hold between registers, all modes (own check) | 0 ps or more | | setup +55.9 ps at SS, hold +7.3 ps at FF |
@@ -113,11 +113,12 @@ four-state simulation and equivalence checking, and their versions, are listed i
 
 ## Release
 
-Release 1.1 is to be the tag `v1.1`; its layouts are those of run 32 (commit 5e7affd; the commits after it change
+Release 1.1 is the tag `v1.1`; its layouts are those of run 32 (commit 5e7affd; the commits after it change
 documents only). Both levels pass the sign-off command, and the design is not signed off against every target:
 
 - `column_pair`: SIGNOFF PASS in run 32 and `signoff run --release` PASS (29 checks).
-- `xbar_tile`: SIGNOFF PASS in run 32 (29 checks); its `signoff run --release` had not ended when this was written.
+- `xbar_tile`: SIGNOFF PASS in run 32 (29 checks) and `signoff run --release` PASS (30 checks, `levels`, `drc` and
+  `record` among them, 120 minutes beside other runs).
 - Open in [signoff/pending](signoff/pending), with figure, cause and attempts: the RC fit (23 of 200 nets beyond
   10%) and the stage margins (4 of 18 stage classes over both levels).
 

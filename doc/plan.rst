@@ -1345,7 +1345,11 @@ the next one. The target stays open in ``signoff/pending``. Three attempts
 were made before run 25: one margin a stage from the flow's own figures
 (runs 4 to 9, checked in run 15), margins by class with each stage timed as
 sign-off times it (runs 16 to 22), and the partition clock balance struck
-as sign-off sees the ports (run 23 on).
+as sign-off sees the ports (run 23 on). After run 32 a fourth, a second
+setup repair after the placement stage's legalization (run 33, not taken
+into the flow), met the placement classes at the top and missed the clock
+tree's register paths (38.4 against 50 ps) and the routed input paths (12.5
+against 18 ps) instead, with 7 ps less setup at sign-off.
 
 Routed threshold swaps
 ^^^^^^^^^^^^^^^^^^^^^^

@@ -212,3 +212,29 @@ Floorplan, cell classes, bump feed points and the four-state reset run
 passed as well. The stage margins met at the top are the clock tree and
 routing classes that missed in run 25; the one left is the placed register
 file read path described in the plan (Cell mix and stage margins).
+
+Run 33: a second setup repair after placement legalization (probe)
+------------------------------------------------------------------
+
+The top's one missed stage class in run 32 is the placed register paths. The
+placement stage's setup repair ended at +28.9 ps in its own reading, and the
+legalization after it (``detailed_placement``, ``improve_placement``,
+``optimize_mirroring``) left the register file read path from
+``u_reg_file.g_unit[7].col_limit_value[2]`` at -137.8 ps: its 66.5 fF net at
+315 ps of slew into an ``OA332x1`` (455 ps). Run 33 rebuilt the top from run
+32's floorplan with a second ``repair_timing -setup -skip_pin_swap`` and
+``detailed_placement`` after the legalization, in a copy of the flow that is
+not committed, and took the layout to the end (ps, stage slack and margin):
+
+.. code-block:: text
+
+   3_place  registers  73.9 / 30   inputs 109.7 / 85   outputs 101.2 / 31
+   4_cts    registers  38.4 / 50, miss   inputs 26.3 / 20   outputs 50.9 / -50
+   7_eco    registers  36.6 / -14   inputs 12.5 / 18, miss   outputs 53.5 / -54
+   sign-off slack and electrical PASS, setup +7.8 ps, hold +7.5 ps
+
+The placement classes met, and two later classes missed instead, with 7 ps
+less setup at sign-off than run 32. So the change moves the misses rather
+than removing them, and it was not taken into the flow; a full run with it
+would also not have ended within this work's time.
+

@@ -377,3 +377,14 @@ the standard cell area.
      - 0
      - 5,558 and 8,255
      - 008_flat_clock
+   * - 33
+     - 5e7affd with a second setup repair after placement legalization (not committed), from run 32's floorplan
+     - xbar_tile
+     - sign-off slack and electrical, PASS; stage margins miss 2 of 9 at the top
+     - +7.8 (sign-off)
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - -
+     - 008_flat_clock

@@ -141,6 +141,7 @@ sim:
 	bash tb/run_bench.sh
 	bash tests/cases/run_column_pair_unit.sh
 	bash tests/cases/run_xbar_top_unit.sh
+	bash tests/cases/run_module_units.sh
 
 read-ahead:
 	bash tb/run_read_ahead.sh

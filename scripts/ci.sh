@@ -27,9 +27,10 @@ for level in column_pair xbar_tile; do
         --out "build/signoff/ci_$level" -j "$threads"
 done
 
-# Unit testbenches of both levels
+# Unit testbenches of both levels and of two top modules
 step "unit testbench of column_pair" bash tests/cases/run_column_pair_unit.sh
 step "unit testbench of xbar_tile" bash tests/cases/run_xbar_top_unit.sh
+step "unit testbenches of row_input and input_scheduler" bash tests/cases/run_module_units.sh
 
 # Flow through global placement of the partition
 step "placement of column_pair" make column_pair-place THREADS="$threads"

@@ -7,7 +7,9 @@ the plan or the reason for none, and the test or run that covers it. Rows 1 to
 9 come from that review. Rows 10 to 12 come from a second review of the reset
 and credit changes that the interface needed. Rows 13 to 16 were found by the
 testbench and rows 17 and 18 by the first layouts of the top, and each is
-fixed. The later rows were found by the layout and closure runs.
+fixed. Rows 19 to 29 were found by the layout and closure runs. Rows 30 and 31
+are survivors of the sign-off mutants check of the top that no sequence at the
+ports can show, so unit testbenches of their modules cover them.
 
 Bench runs are runs of the top-level testbench ``tb/xbar_tile_tb.sv`` with the
 plusarg given. Runs built at R = 1, 2 and 3 use the read-ahead depth as a
@@ -333,3 +335,40 @@ recorded yet.
        registers; port paths are reported, since their budgets read
        differently flat.
      - ``make check-flat-timing`` in ``make checks``.
+   * - 30
+     - The mutants check left the zero test of ``credit_taken`` in the input
+       scheduler stuck at 1 (mutant 29 of the top's draw, row 7, queue 3).
+       A crosspoint credit at a count of zero then wraps the count to 255,
+       and the queue is never picked again. No bench run failed.
+     - minor
+     - No port sequence gives a credit at zero, so the RTL is unchanged.
+       Every credit comes from the grant of a flit whose pick raised the
+       count, and the counts, the row bus, the credit return and the
+       partitions leave reset in the same cycle. The top alone can be in
+       reset only in the cycle after ``test_mode`` falls, within 5 cycles
+       after ``rst_n`` rises. A partition then still holds flits only if
+       ``rst_n`` was low for less than its minimum of 64 cycles.
+     - ``tests/cases/input_scheduler_unit_tb.sv`` in ``make sim`` and
+       ``make ci``. It returns a credit at zero to every queue, alone and in
+       the cycle of a pick, and requires one pick per credit at a limit of
+       1. With the stuck test it fails with ``read_enable 0, expected a pick
+       of queue 0``.
+   * - 31
+     - The mutants check left the reset of ``accepted`` and ``dropped`` in
+       the row input of row 0 stuck at 0 (mutant 105 of the top's draw). The
+       first reset edge then reports the flit in the row input register once
+       more. No bench run failed.
+     - minor
+     - No port sequence shows it, so the RTL is unchanged. The extra pulse
+       comes in the second cycle of the core reset, while ``ROW_ACCEPTED0``
+       and ``ROW_DROPPED0`` are still held at zero. It would be counted only
+       after a core reset of one cycle, and a legal ``rst_n`` gives at least
+       39, from the 30th edge after it falls to the 4th after it rises.
+       Raising ``test_mode`` for one cycle while ``rst_n`` is low would make
+       a one-cycle reset, but the interface defines no change of mode during
+       a reset, and the full reset that follows clears the counter.
+     - ``tests/cases/row_input_unit_tb.sv`` in ``make sim`` and ``make ci``.
+       It resets the row input for 1 to 3 cycles right behind an accepted
+       and a dropped flit, and in random traffic, and requires ``accepted``
+       and ``dropped`` low after every reset edge. With the lost reset it
+       fails with ``accepted 1 and dropped 0 after a reset edge``.

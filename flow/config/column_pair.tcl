@@ -68,6 +68,10 @@ set gate_skew_bound 35
 set gate_skew_step 16
 set gate_skew_buffer BUFx4f_ASAP7_75t_SL
 set gate_skew_buffers 8
+# Setup repairs aim at the largest margin of the stage's path classes, the register paths' at placement and at the
+# clock tree and the input paths' after routing (doc: Cell mix and stage margins). Global routing aims at the routed
+# target.
+set setup_targets {3_place 61 4_cts 46 routed 6}
 # Hold repairs keep 6 ps in hand, 2.5 times the largest loss measured from the flow's last hold slack to
 # sign-off's at FF (2.4 ps in the partition).
 set hold_margin 6

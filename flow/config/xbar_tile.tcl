@@ -178,13 +178,17 @@ set hold_margin 6
 # Slew repairs on the global route keep 20% in hand, because sign-off's extraction read the long north strip
 # nets up to 7% slower than the flow's and the routed repairs cannot add a repeater over a partition.
 set slew_margin 20
-# Setup repairs keep 15 ps in hand against differences between the flow's timing and sign-off's.
-set setup_margin 15
-# The threshold swaps on the routed database aim 30 ps: the setup margin and the 13 ps by which the flow's reading of
-# the clocked inputs exceeded sign-off's in run 30 (15.3 against 2.2 ps after swaps aimed at 15 ps). With both
+# Setup repairs aim at the largest margin of the stage's path classes, with two exceptions (doc: Cell mix and stage
+# margins). Placement aims at 85 ps, above the register paths' margin of 80 ps, because its input paths are port
+# wires into the partitions whose slack the budgets set (116.4 ps in runs 34 to 36, with targets of 85 and 108 ps).
+# The clock tree aims at 50 ps, above its margins, because at 24 ps the routed repairs ended 24 ps short of their
+# target (run 35) against 11 ps at 50 ps (run 34). Global routing aims at the routed target.
+set setup_targets {3_place 85 4_cts 50 routed 18}
+# The threshold swaps on the routed database aim 13 ps beyond the routed target: the flow's reading of the clocked
+# inputs exceeded sign-off's by 13 ps in run 30 (15.3 against 2.2 ps after swaps aimed at 15 ps). With both
 # corners in one session the flow counts the port budgets from one register for both; sign-off, one corner at a
-# time, takes a later one at SS. Aimed at 30 ps (run 31), 351 cells were swapped and sign-off read +14.8 ps.
-set swap_margin 30
+# time, takes a later one at SS.
+set swap_margin 31
 # Scan shift paths need a hold buffer at almost every flop, beyond the default cap of 20% of the cells.
 set hold_buffer_percent 60
 

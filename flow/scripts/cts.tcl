@@ -329,11 +329,13 @@ report_clock_skew > $build/reports/4_cts.skew.rpt
 report_clock_latency > $build/reports/4_cts.latency.rpt
 
 # Repair setup, then hold at both corners
-repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+set target [setup_target 4_cts]
+repair_timing -setup -skip_pin_swap -setup_margin $target
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement
 
 estimate_parasitics -placement
+report_repair cts $target
 save_stage 4_cts
 report_stage 4_cts

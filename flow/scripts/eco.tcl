@@ -27,7 +27,7 @@ if {![info exists eco_rounds]} {
   set eco_rounds 3
 }
 proc eco_round {round} {
-  global block build tech setup_margin hold_margin hold_buffer_percent droute_end_iteration
+  global block build tech hold_margin hold_buffer_percent droute_end_iteration
   set slew_misses [sta::max_slew_violation_count]
   set setup_slack [sta::worst_slack_cmd max]
   set hold_slack [sta::worst_slack_cmd min]
@@ -42,7 +42,7 @@ proc eco_round {round} {
   global_route -start_incremental
   repair_design -slew_margin 40
   if {$round == 1} {
-    repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+    repair_timing -setup -skip_pin_swap -setup_margin [setup_target routed]
   }
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
   detailed_placement
@@ -91,7 +91,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 # g_repeater[3] went from 4.2 ps to -45.5 ps in the flow's reading and -1.7 ps at sign-off, where a further round
 # would have rerouted again. A level may aim the swaps further than its setup margin (swap_margin).
 if {![info exists swap_margin]} {
-  set swap_margin $setup_margin
+  set swap_margin [setup_target routed]
 }
 set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
 if {$setup_slack < $swap_margin} {
@@ -119,5 +119,6 @@ if {$setup_slack < $swap_margin} {
 puts "eco: [sta::max_slew_violation_count] slew misses left on the extracted wires"
 puts "eco: hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps left, margin $hold_margin ps"
 
+report_repair eco $swap_margin
 save_stage 7_eco
 report_stage 7_eco

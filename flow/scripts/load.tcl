@@ -28,11 +28,6 @@ foreach corner $corners {
   }
 }
 
-# Keep the level's setup margin in setup repairs
-if {![info exists setup_margin]} {
-  set setup_margin 0
-}
-
 # Keep the level's slew margin in design repairs on the routed estimates
 if {![info exists slew_margin]} {
   set slew_margin 0
@@ -79,6 +74,41 @@ proc report_violations {stage} {
   set markers [expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}]
   puts "$stage: $markers routing violations left"
   return $markers
+}
+
+# Give a stage's setup repairs the target that its class margins call for
+proc setup_target {stage} {
+  global setup_targets
+  return [dict get $setup_targets $stage]
+}
+
+# Report the worst setup slack of each path class against the repair's target
+# Register paths, paths from input ports and paths to output ports drift apart between the flow and sign-off, so
+# the log shows which class the repair left short of its target.
+proc report_repair {stage target} {
+  set paths [find_timing_paths -path_delay max -sort_by_slack -group_path_count 6000 -endpoint_path_count 1]
+  set worst [dict create]
+  foreach path $paths {
+    if {[string first / [get_full_name [get_property $path endpoint]]] < 0} {
+      set class outputs
+    } elseif {[string first / [get_full_name [get_property $path startpoint]]] < 0} {
+      set class inputs
+    } else {
+      set class registers
+    }
+    if {![dict exists $worst $class]} {
+      dict set worst $class [list [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+    }
+  }
+  foreach class {registers inputs outputs} {
+    if {![dict exists $worst $class]} {
+      puts "$stage: no $class path among the 6000 worst"
+      continue
+    }
+    lassign [dict get $worst $class] slack endpoint
+    set verdict [expr {$slack >= $target ? "met" : [format "short by %.1f ps" [expr {$target - $slack}]]}]
+    puts [format "%s: setup %s %.1f ps, target %s ps, %s (%s)" $stage $class $slack $target $verdict $endpoint]
+  }
 }
 
 proc save_stage {name} {

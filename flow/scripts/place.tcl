@@ -99,12 +99,21 @@ if {[info exists max_wire_length]} {
 repair_design {*}$design_options
 
 # Repeat long wires and repair setup before the tree
-repair_timing -setup -skip_pin_swap
+set target [setup_target 3_place]
+repair_timing -setup -skip_pin_swap -setup_margin $target
 
 # Legalize
 detailed_placement
 improve_placement
 optimize_mirroring
+
+# Repair again on the legal placement
+# Legalization moves repair buffers that land over a partition or inside a fence to the nearest free site, up to
+# 310 um away (run 32), which left a register file read net at 66.5 fF and 315 ps of slew.
+estimate_parasitics -placement
+repair_design {*}$design_options
+repair_timing -setup -skip_pin_swap -setup_margin $target
+detailed_placement
 check_placement
 
 # Stop on endpoints that the constraints leave untimed
@@ -115,5 +124,6 @@ if {[string trim $unconstrained] ne ""} {
   error "place: the constraints leave endpoints untimed"
 }
 
+report_repair place $target
 save_stage 3_place
 report_stage 3_place

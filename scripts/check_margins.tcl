@@ -9,18 +9,19 @@ package require json
 # paths to output ports. A class's margin is the largest loss of its worst slack from the end of the stage to
 # sign-off over the runs that measured it, rounded up; where every run gained, it is the smallest gain taken as
 # negative. A stage whose every class ends at or above its margin leaves sign-off with positive slack. Routing is
-# judged after the routed repairs. The figures come from runs 16 to 22 (runs/README.rst), and the plan derives them
-# (Cell mix and stage margins).
+# judged after the routed repairs. The placement and routed figures come from runs 16 to 22 and 32 to 36, the clock
+# tree figures from runs 32 to 36 only, because the clock tree stage changed after run 22 (runs/README.rst). The
+# plan derives them (Cell mix and stage margins).
 set margins_ps {
   column_pair {
-    3_place {registers 59 inputs 35 outputs 34}
-    4_cts {registers 62 inputs 16 outputs -9}
-    7_eco {registers -8 inputs 6 outputs -29}
+    3_place {registers 61 inputs 35 outputs 34}
+    4_cts {registers 46 inputs -9 outputs -20}
+    7_eco {registers -8 inputs 6 outputs -27}
   }
   xbar_tile {
-    3_place {registers 30 inputs 85 outputs 31}
-    4_cts {registers 50 inputs 20 outputs -50}
-    7_eco {registers -14 inputs 18 outputs -54}
+    3_place {registers 80 inputs 115 outputs 31}
+    4_cts {registers 33 inputs 12 outputs -32}
+    7_eco {registers -10 inputs 18 outputs -52}
   }
 }
 set modes {func shift capture}

@@ -593,9 +593,12 @@ Each stage is timed as sign-off times the layout, one mode and the slow
 corner a session (``scripts/stage_slack.tcl``), and its worst setup slack is
 split into register paths, paths from input ports and paths to output ports.
 Each class must end the stage with at least its margin, the largest loss
-measured from the end of that stage to sign-off over runs 16 to 22; a
-negative margin means that the class always gained slack by sign-off.
-``scripts/check_margins.tcl`` holds them (ps, registers / inputs / outputs).
+measured from the end of that stage to sign-off (placement and routing over
+runs 16 to 22 and 32 to 36, the clock tree over runs 32 to 36). A negative
+margin means that the class always gained slack by sign-off.
+``scripts/check_margins.tcl`` holds them (ps, registers / inputs / outputs),
+and each stage's setup repair aims at the largest margin of its classes
+(``setup_targets``; the plan, Cell mix and stage margins).
 
 .. list-table::
    :header-rows: 1
@@ -604,18 +607,17 @@ negative margin means that the class always gained slack by sign-off.
      - ``column_pair``
      - ``xbar_tile``
    * - Placement (``3_place``)
-     - 59 / 35 / 34
-     - 30 / 85 / 31
+     - 61 / 35 / 34
+     - 80 / 115 / 31
    * - Clock tree (``4_cts``)
-     - 62 / 16 / -9
-     - 50 / 20 / -50
+     - 46 / -9 / -20
+     - 33 / 12 / -32
    * - Routing, after the routed repairs (``7_eco``)
-     - -8 / 6 / -29
-     - -14 / 18 / -54
+     - -8 / 6 / -27
+     - -10 / 18 / -52
 
-Run 32 misses 3 of the 9 in the partition and 1 of the 9 at the top (the
-plan, Cell mix and stage margins), while sign-off passed setup at both
-levels. Treat the margins as measured drift, not as a guarantee.
+The partition of run 37 and the top of run 39 (flow of ade61a2) meet all
+eighteen classes (the plan, Cell mix and stage margins).
 
 Typical-only memory views
 -------------------------

@@ -1240,18 +1240,71 @@ Placement loses most on the input paths of the top, because with ideal
 clocks a port's budget counts from the clock edge and not from a register
 behind a 500 ps tree.
 
+Drift in the current flow
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Runs 32 to 36 share the current clock tree stage (flat insertion bound,
+partition clock balance, threshold swaps after the routed repairs). Run 32 is
+the release 1.1 build, runs 34 to 36 are trial layouts with the repair
+targets below (run record Stage repair targets and margins measured again).
+The partition's run 32 layout is that of run 25, and it has no run 36.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Drift (ps)
+     - Registers
+     - Inputs
+     - Outputs
+   * - ``column_pair`` placement, runs 32, 34, 35
+     - -33.0, -37.8, -60.7
+     - -22.4, -32.0, -32.5
+     - -14.6, -6.2, -1.9
+   * - Clock tree
+     - +63.5, -45.9, -12.6
+     - +11.3, +13.0, +9.9
+     - +34.8, +20.3, +21.5
+   * - Routed repairs
+     - +23.7, +33.8, +26.9
+     - -5.1, -0.4, -3.1
+     - +35.5, +31.3, +27.3
+   * - ``xbar_tile`` placement, runs 32, 34, 35, 36
+     - +187.7, -58.3, -79.7, -46.7
+     - -80.3, -107.8, -113.3, -114.9
+     - +8.5, -4.9, +6.4, +19.8
+   * - Clock tree
+     - -23.6, -8.0, -32.4, -12.3
+     - -11.2, -8.9, -8.0, -9.6
+     - +59.7, +32.6, +57.5, +62.2
+   * - Routed repairs
+     - +18.4, +22.3, +10.4, +42.8
+     - -7.2, -9.6, -4.2, -2.8
+     - +56.9, +56.4, +52.2, +56.4
+
+The drift of one class moves by up to 109 ps from layout to layout (the
+partition's clock tree register paths, +63.5 to -45.9 ps), as much as any
+stage's closure. Run 32's placed register drift at the top (+187.7 ps) is the
+legalization fault described below.
+
 Margins
 ^^^^^^^
 
-A class's margin is its largest loss over runs 16 to 22, rounded up to a
-whole ps. Where every run gained, the margin is the smallest gain taken as
-negative, and the stage may then end below zero in that class.
+A class's margin is its largest loss, rounded up to a whole ps. Where every
+run gained, the margin is the smallest gain taken as negative, rounded down,
+and the stage may then end below zero in that class. Placement and routed
+margins take the runs 16 to 22 and 32 to 36 together. Clock tree margins take
+runs 32 to 36 only, because the clock tree stage of runs 16 to 22 had neither
+the flat insertion bound nor the present partition clock balance. Where a
+margin came out lower than before, the earlier figure came from that older
+tree (the partition's register paths: -61.2 ps in run 20, now at most
+-45.9 ps).
 
 .. list-table::
    :header-rows: 1
    :widths: 28 12 12 12 12 12 12
 
-   * - Stage (ps)
+   * - Stage (ps), runs 16 to 22 / now
      - ``column_pair`` registers
      - inputs
      - outputs
@@ -1259,37 +1312,57 @@ negative, and the stage may then end below zero in that class.
      - inputs
      - outputs
    * - Placement
-     - 59
-     - 35
-     - 34
-     - 30
-     - 85
-     - 31
+     - 59 / 61
+     - 35 / 35
+     - 34 / 34
+     - 30 / 80
+     - 85 / 115
+     - 31 / 31
    * - Clock tree
-     - 62
-     - 16
-     - -9
-     - 50
-     - 20
-     - -50
+     - 62 / 46
+     - 16 / -9
+     - -9 / -20
+     - 50 / 33
+     - 20 / 12
+     - -50 / -32
    * - Routed repairs
-     - -8
-     - 6
-     - -29
-     - -14
-     - 18
-     - -54
+     - -8 / -8
+     - 6 / 6
+     - -29 / -27
+     - -14 / -10
+     - 18 / 18
+     - -54 / -52
 
-The final layouts come from a flow that changed after run 22 at both levels'
-clock tree stage (the output credit of the partition clock balance at the
-top, the port skew bound of the clock gate delay in the partition), so the
-final check is made on layouts that none of the margins was set from. The
-layout tool gave the same layouts at 4, 6 and 8 threads, so more samples of
-one flow could not be drawn that way.
+Repair targets
+^^^^^^^^^^^^^^
 
-Run 32, the final layouts, against these margins (ps, stage slack and
-margin, a miss marked). The partition's layout is that of run 25, rebuilt
-unchanged.
+Each stage's setup repair aims at the largest margin of its classes, so that
+the stage meets its margins by its own work (``setup_targets`` in each level's
+settings; global routing aims at the routed target). The repair has one
+target for all paths, so the classes with a lower margin end with more in
+hand. The top's clock tree is the one exception: it aims at 50 ps, above its
+margins, because aimed at 24 ps (run 35) global routing read -152.3 ps after
+its repair and the routed repairs ended 24 ps short of their target, against
+-25.0 ps and 11 ps at 50 ps (run 34).
+
+The placement stage repairs twice: before legalization, and again on the
+legal placement, because legalization moved repair buffers that had landed
+over a partition or inside a fence by up to 310 um (run 32, where the placed
+register paths went from +28.9 ps in the repair's reading to -137.8 ps).
+
+Each stage's log gives every class against its target (``place:``, ``cts:``
+and ``eco:`` lines). The repairs stop short on paths that they cannot move:
+the partition's entry clock gate enables, fed from the ``row_write`` ports,
+and the top's ``col_credit`` inputs, wired from the port to a partition pin.
+Both are set by the port budget and the clock arrival. The top's column
+credits carry no port buffer (``unbuffered_inputs``): with the partition of
+run 37 the buffer's 19 ps made them miss sign-off by 5.6 ps, while the clock
+tree stage had no room under the flat insertion bound to delay the
+partitions' clocks for them.
+
+Against these margins (ps, stage slack and margin), the partition of run 37
+and the top of run 39, which was built on run 37's partition with the flow
+of ade61a2, meet all eighteen classes:
 
 .. list-table::
    :header-rows: 1
@@ -1303,53 +1376,33 @@ unchanged.
      - inputs
      - outputs
    * - Placement
-     - 101.9 / 59
-     - 33.8 / 35, miss
-     - 77.2 / 34
-     - -137.8 / 30, miss
-     - 95.1 / 85
-     - 101.2 / 31
+     - 125.4 / 61
+     - 42.3 / 35
+     - 71.0 / 34
+     - 126.5 / 80
+     - 129.9 / 115
+     - 99.8 / 31
    * - Clock tree
-     - 5.4 / 62, miss
-     - 0.1 / 16, miss
-     - 27.8 / -9
-     - 73.5 / 50
-     - 26.0 / 20
-     - 50.0 / -50
+     - 90.4 / 46
+     - 6.8 / -9
+     - 63.9 / -20
+     - 74.3 / 33
+     - 42.5 / 12
+     - 51.4 / -32
    * - Routed repairs
-     - 45.2 / -8
-     - 16.5 / 6
-     - 27.1 / -29
-     - 31.5 / -14
-     - 22.0 / 18
-     - 52.8 / -54
+     - 78.4 / -8
+     - 20.5 / 6
+     - 46.0 / -27
+     - 30.8 / -10
+     - 29.7 / 18
+     - 60.5 / -52
    * - Sign-off
-     - 68.9
-     - 11.4
-     - 62.6
-     - 49.9
-     - 14.8
-     - 109.7
-
-Four of eighteen stage classes miss (seven in run 25), and sign-off passed
-setup at both levels (+11.4 and +14.8 ps). At the top only the placed
-register paths miss: a register file read path (``u_reg_file.g_unit[7]``,
-``col_limit_value[2]`` to ``read_word[2]``) whose 66.5 fF net the placement
-stage's repair leaves at 315 ps of slew into an ``OA332x1`` (455 ps), which the
-clock tree stage's repair brings to +73.5 ps. The threshold swaps after the
-routed repairs (run 31 on) took the routed register and input classes above
-their margins. The drift of one class between the flow and sign-off varied
-by up to 60 ps from layout to layout in runs 16 to 25, more than the flow's
-closure at any stage, so margins set from a handful of runs do not hold on
-the next one. The target stays open in ``signoff/pending``. Three attempts
-were made before run 25: one margin a stage from the flow's own figures
-(runs 4 to 9, checked in run 15), margins by class with each stage timed as
-sign-off times it (runs 16 to 22), and the partition clock balance struck
-as sign-off sees the ports (run 23 on). After run 32 a fourth, a second
-setup repair after the placement stage's legalization (run 33, not taken
-into the flow), met the placement classes at the top and missed the clock
-tree's register paths (38.4 against 50 ps) and the routed input paths (12.5
-against 18 ps) instead, with 7 ps less setup at sign-off.
+     - 89.2
+     - 24.4
+     - 73.5
+     - 40.1
+     - 12.7
+     - 129.8
 
 Routed threshold swaps
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -1359,10 +1412,10 @@ cell's flavors share its footprint and pins, so no cell moves and no net is
 rerouted, and the stage fails if a cell moved or was added. The repairs'
 rerouting can take a long net round a crowded place and undo their own gain
 (run 29: a row bus path from +4.2 to -45.5 ps in the flow), and a further
-round would reroute again. The top aims the swaps at 30 ps: its setup margin
-and the 13 ps by which the flow's two-corner reading of the clocked inputs
-exceeded sign-off's in run 30. Run 32 swapped 4 cells, run 31 351. The
-partition's routed repairs end above its margin of 0 ps and swap nothing.
+round would reroute again. The top aims the swaps at 31 ps: its routed
+target of 18 ps and the 13 ps by which the flow's two-corner reading of the
+clocked inputs exceeded sign-off's in run 30. Run 32 swapped 4 cells, run 31
+351. The partition aims them at its routed target of 6 ps.
 
 The free-mode figures of the earlier runs (``scripts/stage_drift.tcl``) are
 kept in the run records. In runs 4 to 9 the flow's worst setup slack after

@@ -388,3 +388,69 @@ the standard cell area.
      - 0
      - -
      - 008_flat_clock
+   * - 34
+     - d020d68 settings as trials (targets 59, 62, 6 and 85, 50, 18), from run 32's floorplans
+     - both
+     - sign-off slack and electrical; margins miss 1 of 9 at each level
+     - +23.2 and +8.6 (sign-off)
+     - 0
+     - +10.4 and +7.6
+     - 0
+     - 0
+     - 5,694 and 8,478
+     - 009_stage_targets
+   * - 35
+     - targets 59, 46, 6 and 108, 24, 18, from run 32's floorplans
+     - both
+     - sign-off slack and electrical; partition 9 of 9 margins, top misses 2
+     - +22.7 and +3.1 (sign-off)
+     - 0
+     - +10.6 and +8.3
+     - 0
+     - 0
+     - 5,685 and 8,222
+     - 009_stage_targets
+   * - 36
+     - targets 108, 50, 18 at the top, from run 32's floorplan
+     - xbar_tile
+     - sign-off slack and electrical; margins miss 2 of 9
+     - +1.5 (sign-off)
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 8,390
+     - 009_stage_targets
+   * - 37
+     - d020d68, from an empty build folder (stopped before the top's sign-off)
+     - both
+     - partition SIGNOFF PASS, 9 of 9 margins; top sign-off slack -5.6 ps on the column credits
+     - +24.4 and -5.6 (sign-off)
+     - 0
+     - +10.3 and +8.1
+     - 0
+     - 0
+     - 5,602 and -
+     - 009_stage_targets
+   * - 38
+     - ade61a2 with a placement target of 85 ps (unbuffered column credits), from run 37's floorplan
+     - xbar_tile
+     - sign-off slack and electrical; margins miss 1 of 9
+     - +23.0 (sign-off)
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 8,176
+     - 009_stage_targets
+   * - 39
+     - ade61a2 settings, from run 37's floorplan
+     - xbar_tile
+     - sign-off slack and electrical; 9 of 9 margins
+     - +12.7 (sign-off)
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 8,913
+     - 009_stage_targets

@@ -59,11 +59,6 @@ for {set column 0} {$column < 8} {incr column} {
   lappend pin_positions $names [format "bottom:%.3f-%.3f" $left [expr {$left + $half}]]
 }
 
-# Inputs wired straight to the partitions
-# The column credits go from the port to a partition pin with no logic between. A port buffer there took 19 ps of
-# a path whose slack the port budget and the partition clock set, and sign-off missed by 5.6 ps on it (run 37).
-set unbuffered_inputs {col_credit[*]}
-
 # Rows and taps
 set row_min_width 14
 
@@ -183,10 +178,12 @@ set hold_margin 6
 # Slew repairs on the global route keep 20% in hand, because sign-off's extraction read the long north strip
 # nets up to 7% slower than the flow's and the routed repairs cannot add a repeater over a partition.
 set slew_margin 20
-# Setup repairs aim at the largest margin of the stage's path classes (doc: Cell mix and stage margins). The clock
-# tree aims at 50 ps, above its margins, because at 24 ps the routed repairs ended 24 ps short of their target
-# (run 35) against 11 ps at 50 ps (run 34). Global routing aims at the routed target.
-set setup_targets {3_place 115 4_cts 50 routed 18}
+# Setup repairs aim at the largest margin of the stage's path classes, with two exceptions (doc: Cell mix and stage
+# margins). Placement aims at 85 ps, above the register paths' margin of 80 ps, because its input paths are port
+# wires into the partitions whose slack the budgets set (116.4 ps in runs 34 to 36, with targets of 85 and 108 ps).
+# The clock tree aims at 50 ps, above its margins, because at 24 ps the routed repairs ended 24 ps short of their
+# target (run 35) against 11 ps at 50 ps (run 34). Global routing aims at the routed target.
+set setup_targets {3_place 85 4_cts 50 routed 18}
 # The threshold swaps on the routed database aim 13 ps beyond the routed target: the flow's reading of the clocked
 # inputs exceeded sign-off's by 13 ps in run 30 (15.3 against 2.2 ps after swaps aimed at 15 ps). With both
 # corners in one session the flow counts the port budgets from one register for both; sign-off, one corner at a

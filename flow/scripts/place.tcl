@@ -92,19 +92,6 @@ if {[file exists $repo/flow/scripts/scan_stitch.tcl]} {
 # Buffer the ports and repair slew and load
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-if {[info exists unbuffered_inputs]} {
-  set buffers {}
-  foreach port [get_ports $unbuffered_inputs] {
-    foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"] {
-      lappend buffers [get_full_name [get_cells -of_objects $pin]]
-    }
-  }
-  if {[llength $buffers] == 0} {
-    error "place: no port buffers found on $unbuffered_inputs"
-  }
-  remove_buffers {*}$buffers
-  puts "place: removed [llength $buffers] port buffers from $unbuffered_inputs"
-}
 set design_options {}
 if {[info exists max_wire_length]} {
   lappend design_options -max_wire_length $max_wire_length

@@ -616,8 +616,10 @@ and each stage's setup repair aims at the largest margin of its classes
      - -8 / 6 / -27
      - -10 / 18 / -52
 
-The partition of run 37 and the top of run 39 (flow of ade61a2) meet all
-eighteen classes (the plan, Cell mix and stage margins).
+The partition of run 37 meets all nine classes. The top of the same flow
+(run 37) misses the routed input paths at -3.2 ps against 18 ps, on the
+column credits, whose sign-off setup is -5.6 ps (the plan, Cell mix and stage
+margins).
 
 Typical-only memory views
 -------------------------

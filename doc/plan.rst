@@ -1340,10 +1340,17 @@ Each stage's setup repair aims at the largest margin of its classes, so that
 the stage meets its margins by its own work (``setup_targets`` in each level's
 settings; global routing aims at the routed target). The repair has one
 target for all paths, so the classes with a lower margin end with more in
-hand. The top's clock tree is the one exception: it aims at 50 ps, above its
-margins, because aimed at 24 ps (run 35) global routing read -152.3 ps after
-its repair and the routed repairs ended 24 ps short of their target, against
--25.0 ps and 11 ps at 50 ps (run 34).
+hand. Two exceptions were measured at the top:
+
+- Placement aims at 85 ps, above its register margin of 80 ps and below its
+  input margin of 115 ps. Its worst input paths are the column credits, port
+  wires into the partitions' pins whose slack the port budgets set: 116.4 ps
+  at targets of 85 and 108 ps alike. Aimed at 108 ps, the routed input paths
+  ended 11 to 14 ps lower (runs 35 and 36).
+- The clock tree aims at 50 ps, above its margins. Aimed at 24 ps (run 35),
+  global routing read -152.3 ps after its repair and the routed repairs
+  ended 24 ps short of their target, against -25.0 ps and 11 ps at 50 ps
+  (run 34).
 
 The placement stage repairs twice: before legalization, and again on the
 legal placement, because legalization moved repair buffers that had landed
@@ -1353,16 +1360,20 @@ register paths went from +28.9 ps in the repair's reading to -137.8 ps).
 Each stage's log gives every class against its target (``place:``, ``cts:``
 and ``eco:`` lines). The repairs stop short on paths that they cannot move:
 the partition's entry clock gate enables, fed from the ``row_write`` ports,
-and the top's ``col_credit`` inputs, wired from the port to a partition pin.
-Both are set by the port budget and the clock arrival. The top's column
-credits carry no port buffer (``unbuffered_inputs``): with the partition of
-run 37 the buffer's 19 ps made them miss sign-off by 5.6 ps, while the clock
-tree stage had no room under the flat insertion bound to delay the
-partitions' clocks for them.
+and the top's ``col_credit`` inputs, wired from the port through its port
+buffer to a partition pin. Both are set by the port budget and the clock
+arrival. With the partition of run 37 the column credits missed sign-off by
+5.6 ps, and the clock tree stage had no room under the flat insertion bound
+to delay the partitions' clocks for them. Without the port buffers they
+passed (runs 38 to 40), but sign-off requires a buffer at every port, so the
+buffers stay.
 
 Against these margins (ps, stage slack and margin), the partition of run 37
-and the top of run 39, which was built on run 37's partition with the flow
-of ade61a2, meet all eighteen classes:
+meets all nine classes, and so does the top of run 39, which was built on run
+37's partition without the column credits' port buffers and failed sign-off
+for that reason. The top of run 37 itself, with the buffers, misses one
+class: the routed input paths at -3.2 ps against 18 ps, with sign-off's setup
+at -5.6 ps (slack run).
 
 .. list-table::
    :header-rows: 1

@@ -161,7 +161,7 @@ Run 37: the partition passes, the top's column credits miss
 ------------------------------------------------------------
 
 Run 37 started ``make -j2 signoff`` from an empty build folder on d020d68,
-with the margins above and the targets 59, 46 and 6 ps in the partition and
+with the margins above and the targets 61, 46 and 6 ps in the partition and
 85, 50 and 18 ps at the top. The partition passed:
 
 .. code-block:: text
@@ -216,9 +216,32 @@ with run 37's partition:
      - +12.7, +6.5
 
 Without the buffers the worst placed input path became a logic path
-(``rst_n`` to ``priority_mask[7]`` in shift mode), which the repair can move,
-so the top's placement aims at its input margin of 115 ps like every other
-stage. Run 39 met all nine classes at the top.
+(``rst_n`` to ``priority_mask[7]`` in shift mode), and run 39 met all nine
+classes at the top. Both runs failed sign-off's ``electrical`` check, whose
+verdict line was not read before the next run started:
+
+.. code-block:: text
+
+   FAIL  electrical   18 of 19 items passed
+         fail port_buffers: 8 ports meet logic with no buffer or pad between: col_credit[0], col_credit[1], ...
+
+Sign-off requires a buffer between every top port and the logic that it
+reaches, so the change cannot stand.
+
+Run 40: the top's full sign-off on ade61a2
+------------------------------------------
+
+Run 40 rebuilt the top in run 37's build folder on ade61a2 (``make
+xbar_tile``; the partition's final layout, views and database came out
+byte-identical to run 37's) and ran the top's full sign-off with
+``--record``. Every check that ended passed but ``electrical``, which failed
+``port_buffers`` as in runs 38 and 39, so the top did not pass. Commit
+03c8ceb puts the port buffers back, which restores the flow of run 37,
+whose top missed setup by 5.6 ps on the column credits. Release 1.2 was not
+made. The ways left to the column credits are a faster port buffer, an
+input repair in the partition aimed above its routed target, so that its
+``col_credit`` pins ask less setup, and more room under the flat insertion
+bound for the partitions' clocks.
 
 RC fit on the current grid
 --------------------------

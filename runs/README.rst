@@ -435,7 +435,7 @@ the standard cell area.
    * - 38
      - ade61a2 with a placement target of 85 ps (unbuffered column credits), from run 37's floorplan
      - xbar_tile
-     - sign-off slack and electrical; margins miss 1 of 9
+     - sign-off slack and electrical: FAIL electrical (port_buffers); margins miss 1 of 9
      - +23.0 (sign-off)
      - 0
      - +7.6
@@ -446,11 +446,22 @@ the standard cell area.
    * - 39
      - ade61a2 settings, from run 37's floorplan
      - xbar_tile
-     - sign-off slack and electrical; 9 of 9 margins
+     - sign-off slack and electrical: FAIL electrical (port_buffers); 9 of 9 margins
      - +12.7 (sign-off)
      - 0
      - +6.5
      - 0
      - 0
      - 8,913
+     - 009_stage_targets
+   * - 40
+     - ade61a2, top rebuilt in run 37's build folder
+     - xbar_tile
+     - full sign-off with --record: SIGNOFF FAIL, electrical (port_buffers on the unbuffered column credits)
+     - see run 39
+     - 0
+     - 
+     - 0
+     - 0
+     - -
      - 009_stage_targets

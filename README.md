@@ -33,13 +33,15 @@ command does not measure miss in the project's own checks on the same build, eac
   run 25) and the top 1 of 9, its placed register paths (-137.8 ps against 30 ps), which the clock tree stage's
   repair brings to +73.5 ps (details in the plan, Cell mix and stage margins).
 
-The flow after release 1.1 (commits b61f2d0 to ade61a2) aims each stage's setup repair at the margins of its path
-classes, repairs again after placement legalization, takes the margins from the drift of runs 32 to 36 and leaves
-the top's column credit inputs unbuffered. On that flow the partition passed the sign-off command with all nine
-stage classes at their margins (run 37, setup +24.4 ps, hold +10.3 ps), and a trial top (run 39) met its nine
-classes with sign-off's setup at +12.7 ps in a slack and electrical run. The full sign-off of the top on ade61a2
-(run 40) had not ended when these figures were written, so the table below still gives release 1.1. The RC fit was
-fitted again on run 32 and not improved (runs/009_stage_targets.rst).
+The flow after release 1.1 (commits b61f2d0 and d020d68) aims each stage's setup repair at the margins of its path
+classes, repairs again after placement legalization and takes the margins from the drift of runs 32 to 36. On that
+flow the partition passed the sign-off command with all nine stage classes at their margins (run 37, setup
++24.4 ps, hold +10.3 ps, 78.5 mW), but the top built on that partition missed setup by 5.6 ps on the column credit
+inputs in a slack run, and one of its nine stage classes. Without the credits' port buffers the top met its nine
+classes and +12.7 ps of setup (run 39), and failed sign-off's port buffer rule (runs 38 to 40), so that change was
+taken back (03c8ceb). **At the current commit `make signoff` is therefore expected to fail the top's setup**, and
+release 1.1 below remains the signed-off design. The RC table was fitted again on run 32 and did not improve
+(runs/009_stage_targets.rst). The table below gives release 1.1.
 
 Every other own check passes on run 32: floorplan and scan targets, SLVT share, flat clock insertion (572.1 ps
 against 595 ps) and skew (53.6 ps against 100 ps), flat setup and hold across the hierarchy in all three modes at

@@ -15,8 +15,8 @@ unchanged).
 
 ## Status
 
-Both levels pass the sign-off command on one commit. One `make -j2 signoff` run (run 32), started from an empty
-build folder on commit 5e7affd, gave:
+Both levels pass the sign-off command on commit 5e7affd (release 1.1), and not yet on the current commit. One
+`make -j2 signoff` run (run 32), started from an empty build folder on 5e7affd, gave:
 
 - `column_pair`: SIGNOFF PASS (28 checks passed), and then `signoff run --release` PASS (29 checks passed);
 - `xbar_tile`: SIGNOFF PASS (29 checks passed), and then `signoff run --release` PASS (30 checks passed);
@@ -28,10 +28,10 @@ command does not measure miss in the project's own checks on the same build, eac
 
 - the RC fit of the 200 worst top nets: 23 of 200 beyond 10% (mean 5.1%, worst -21.0%), against 53 in run 25,
   after three attempts; the ten worst are repeater nets with errors of both signs;
-- the stage margins by path class (register, input and output paths), set from the drift of runs 16 to 22 with
-  each stage timed as sign-off times it: the partition misses 3 of its 9 stage classes (its layout is that of
-  run 25) and the top 1 of 9, its placed register paths (-137.8 ps against 30 ps), which the clock tree stage's
-  repair brings to +73.5 ps (details in the plan, Cell mix and stage margins).
+- the stage margins by path class (register, input and output paths), with each stage timed as sign-off times
+  it: on run 32 the partition missed 3 of its 9 stage classes and the top 1 of 9, its placed register paths
+  (-137.8 ps against 30 ps, from placement legalization). The current flow and margins are described below and in
+  the plan (Cell mix and stage margins).
 
 The flow after release 1.1 (commits b61f2d0 and d020d68) aims each stage's setup repair at the margins of its path
 classes, repairs again after placement legalization and takes the margins from the drift of runs 32 to 36. On that

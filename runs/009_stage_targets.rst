@@ -234,8 +234,18 @@ Run 40: the top's full sign-off on ade61a2
 Run 40 rebuilt the top in run 37's build folder on ade61a2 (``make
 xbar_tile``; the partition's final layout, views and database came out
 byte-identical to run 37's) and ran the top's full sign-off with
-``--record``. Every check that ended passed but ``electrical``, which failed
-``port_buffers`` as in runs 38 and 39, so the top did not pass. Commit
+``--record``:
+
+.. code-block:: text
+
+   FAIL  electrical   18 of 19 items passed   (port_buffers, the eight column credits)
+   PASS  drc          3 of 3 items passed, 4263 s
+   figures: ... cell_area_um2=8584.2 ... power_mw=462.91 period_ns=0.94118 setup_slack_ns=0.012723 hold_slack_ns=0.006481
+   SIGNOFF FAIL xbar_tile (not signed off): 28 passed; failed: electrical
+
+Every other check passed, among them slack, DRC, LVS, IR and levels. The
+figures that ``--record`` wrote were not kept in ``runs/signoff.csv``, which
+still holds run 32's. Commit
 03c8ceb puts the port buffers back, which restores the flow of run 37,
 whose top missed setup by 5.6 ps on the column credits. Release 1.2 was not
 made. The ways left to the column credits are a faster port buffer, an

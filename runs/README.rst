@@ -458,9 +458,9 @@ the standard cell area.
      - ade61a2, top rebuilt in run 37's build folder
      - xbar_tile
      - full sign-off with --record: SIGNOFF FAIL, electrical (port_buffers on the unbuffered column credits)
-     - see run 39
+     - +12.7 (sign-off)
      - 0
-     - 
+     - +6.5
      - 0
      - 0
      - -

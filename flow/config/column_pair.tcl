@@ -72,6 +72,12 @@ set gate_skew_buffers 8
 # clock tree and the input paths' after routing (doc: Cell mix and stage margins). Global routing aims at the routed
 # target.
 set setup_targets {3_place 61 4_cts 46 routed 6}
+# The column credits reach the partition's pins at the top later, against the partition's clock, than the sign-off
+# budget of 400 ps says: in run 37 the top missed setup on them by 5.6 ps and its routed input class by 21 ps against
+# its margin of 18, while the partition's own timing left 67 ps on the same paths. The flow times them with 100 ps more,
+# so that the routed repair (target 6 ps) leaves them at least 100 ps in sign-off's reading, and the top gains the
+# difference. Sign-off and the stage slack runs keep the SDC's 400 ps.
+set flow_input_budgets {{col_credit[*]} 500}
 # Hold repairs keep 6 ps in hand, 2.5 times the largest loss measured from the flow's last hold slack to
 # sign-off's at FF (2.4 ps in the partition).
 set hold_margin 6

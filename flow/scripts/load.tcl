@@ -57,6 +57,14 @@ proc read_constraints {} {
   if {[info exists port_hold_margin]} {
     set_input_delay {*}[at_mean_arrival clk] -min [expr {-$port_hold_margin}] [get_ports $port_hold_ports]
   }
+  # Give inputs the level's flow budgets, where the level above delivers them later than the sign-off budget says
+  # (flow_input_budgets in the level's settings). Sign-off and the stage slack runs read the budgets of the SDC.
+  global flow_input_budgets
+  if {[info exists flow_input_budgets]} {
+    dict for {ports budget} $flow_input_budgets {
+      set_input_delay {*}[at_mean_arrival clk] -max $budget [get_ports $ports]
+    }
+  }
   source $build/tech/rc.tcl
 }
 

@@ -465,3 +465,47 @@ the standard cell area.
      - 0
      - -
      - 009_stage_targets
+   * - 41a
+     - 33821e0 (column credit budget of 500 ps in the partition's flow), from run 37's floorplan
+     - column_pair
+     - sign-off slack and electrical: PASS; 9 of 9 margins
+     - +24.0 (sign-off)
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 5,673
+     - 010_column_credit_budget
+   * - 41b
+     - 33821e0, from run 37's floorplan, on run 41a's views
+     - xbar_tile
+     - sign-off slack and electrical: PASS; 9 of 9 margins
+     - +36.9 (sign-off)
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 8,404
+     - 010_column_credit_budget
+   * - 41c
+     - 33821e0 with BUFx2 barred from the top's repairs (RC fit probe), from run 37's floorplan
+     - xbar_tile
+     - sign-off slack: FAIL (hold -14.0 ps); RC fit 36 of 200; margins miss 1 of 9
+     - +35.2 (sign-off)
+     - 0
+     - -14.0
+     - 0
+     - 0
+     - 8,628
+     - 010_column_credit_budget
+   * - 41
+     - 33821e0, from an empty build folder (release 1.2)
+     - both
+     - SIGNOFF PASS at both levels, --release PASS at both levels; own checks pass but the RC fit (42 of 200); 18 of 18 margins
+     - +24.0 and +36.9 (sign-off)
+     - 0
+     - +10.2 and +8.8
+     - 0
+     - 0
+     - 5,529 and 8,075
+     - 010_column_credit_budget

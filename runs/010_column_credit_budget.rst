@@ -1,5 +1,5 @@
 Column credit budget in the partition's flow, and release 1.2
-============================================================
+=============================================================
 
 Run 37 built both levels on d020d68. The partition passed sign-off with all
 nine stage classes at their margins, and the top built on it missed setup by

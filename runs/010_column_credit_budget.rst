@@ -341,9 +341,16 @@ in capture mode at FF, and the placed input class missed its margin (108.6
 against 115 ps). The change was not taken.
 
 Nine of the ten largest errors have the same sign: the extraction reads 20
-to 30% more delay than the table on long weak-driven wires of the north strip, which run
-beside the 128-bit row buses. A layer table fitted over every net cannot
-price the coupling of such a wire between two switching neighbours. The
+to 30% more delay than the table on long weak-driven wires of the north
+strip, which run beside the 128-bit row buses. The wire capacitance of the
+ten nets, read by the timer from sign-off's extraction and from the check's
+estimate on run 41's build (scratch script, not committed), shows where it
+comes from: on the nine nets read low the extraction holds 29 to 40% more
+wire capacitance than the estimate (``net42902``: 25.4 fF against 15.8 fF),
+and coupling to neighbouring nets is 40 to 56% of their extracted
+capacitance (68% on ``net43025``, the one read high). A layer table fitted
+over every net cannot price the coupling of a wire that runs between busy
+neighbours. The
 remedies left are spacing rules on the long north strip nets, which would
 lower their coupling and need routing room that the strip does not have
 spare, or an estimate that counts neighbours. Neither was tried, and the

@@ -333,6 +333,14 @@ check prices are the same. A fresh global route (third row) is further off.
 Estimates from the kit's extraction rules, which the router's estimator can
 take, were worse than the fitted table.
 
+The two tables fitted on run 32 in the previous round (run record Stage
+repair targets and margins measured again) were judged out of sample on run
+41's layout: 41 of 200 beyond 10% with the plain fit (mean 6.6%, worst
+-32.8%) and 42 with the weighted fit (mean 6.4%, worst -31.9%), against 42
+with the table in the flow. No run was built with either, since the misses
+ask 29 to 40% more capacitance on the coupled nets (below), which neither
+table's change of a few percent gives.
+
 A fourth probe (run 41c) rebuilt the top from run 37's floorplan with
 ``BUFx2_ASAP7_75t_*`` barred from the top's repairs, so that the long wires
 get stronger drivers. The check then gave 36 of 200 beyond 10% (mean 6.0%,

@@ -175,9 +175,14 @@ set hold_margin 6
 # sign-off's hold at FF on these inputs at 43.2, 31.5 and 35.6 ps in runs 25, 26 and 28, while each picosecond of
 # hold at FF costs about 2.5 ps of setup at SS on the same path: in run 28 the hold buffers of row_data[491] took
 # 290 ps at SS and its setup missed by 6.3 ps at sign-off.
-# Slew repairs on the global route keep 20% in hand, because sign-off's extraction read the long north strip
-# nets up to 7% slower than the flow's and the routed repairs cannot add a repeater over a partition.
-set slew_margin 20
+# Slew repairs on the global route keep 40% in hand, and the routed repairs 20%. With 20% here and the routed
+# repairs' 40% (run 41), the routed repairs added 1,731 slew buffers and rerouted 7,829 nets through the full north
+# strip, where the router took them over 1.4 to 2.2 times the length of their global routes; these were the worst
+# nets of the RC fit. Repaired here, the buffers are routed with the rest: the same margin before detailed routing
+# left 967 buffers to the routed repairs, and 20% there left 2,961 nets to reroute, with sign-off's electrical
+# checks clean (trials 42a and 42b).
+set slew_margin 40
+set eco_slew_margin 20
 # Setup repairs aim at the largest margin of the stage's path classes, with two exceptions (doc: Cell mix and stage
 # margins). Placement aims at 85 ps, above the register paths' margin of 80 ps, because its input paths are port
 # wires into the partitions whose slack the budgets set (116.4 ps in runs 34 to 36, with targets of 85 and 108 ps).

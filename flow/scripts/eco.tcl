@@ -19,15 +19,19 @@ set hold_slack [sta::worst_slack_cmd min]
 # Repair in rounds on the routed database
 # The first round repairs slew on every pass, and setup and hold where they miss or hold by less than the margin.
 # Sign-off extracted the scan enable tree up to 1.6 times slower than the flow, so slew is repaired with a wide
-# margin even where the flow's own count is clean. Rerouting can take a new net round a crowded place: one
+# margin even where the flow's own count is clean (eco_slew_margin, 40% unless a level repairs that margin before
+# detailed routing and sets less here). Rerouting can take a new net round a crowded place: one
 # layout's 86 um net was routed over 222 um and ended at 370 ps of slew, and a second round's rerouting left the
 # shift paths' hold at 2.4 ps. So while slew misses remain on the extracted wires or hold lies under its margin,
 # a further round repairs slew and hold, up to eco_rounds in all.
 if {![info exists eco_rounds]} {
   set eco_rounds 3
 }
+if {![info exists eco_slew_margin]} {
+  set eco_slew_margin 40
+}
 proc eco_round {round} {
-  global block build tech hold_margin hold_buffer_percent droute_end_iteration
+  global block build tech hold_margin hold_buffer_percent droute_end_iteration eco_slew_margin
   set slew_misses [sta::max_slew_violation_count]
   set setup_slack [sta::worst_slack_cmd max]
   set hold_slack [sta::worst_slack_cmd min]
@@ -40,7 +44,7 @@ proc eco_round {round} {
   }
 
   global_route -start_incremental
-  repair_design -slew_margin 40
+  repair_design -slew_margin $eco_slew_margin
   if {$round == 1} {
     repair_timing -setup -skip_pin_swap -setup_margin [setup_target routed]
   }

@@ -326,10 +326,13 @@ by a scratch copy of the check that was not committed:
 
 The first two give the same figures to the last digit, and the check's
 global route took 1.1 s against 13.5 s once the wires were removed. The
-check's global route on the routed database therefore follows the detailed
-wires and does not route afresh, so its error lies in the layer table and
-not in the route: the route that the router followed and the one that the
-check prices are the same. A fresh global route (third row) is further off.
+check's global route on the routed database does not route afresh. This
+record concluded from it that the check follows the detailed wires, so that
+its error lay in the layer table and not in the route. That was wrong: the
+check keeps the flow's own last global route, and a comparison net by net
+(run record Routed slew repairs and the RC fit) showed the router taking
+the worst nets over 1.4 to 1.8 times the length of that route. A fresh
+global route (third row) is further off.
 Estimates from the kit's extraction rules, which the router's estimator can
 take, were worse than the fitted table.
 
@@ -356,9 +359,10 @@ estimate on run 41's build (scratch script, not committed), shows where it
 comes from: on the nine nets read low the extraction holds 29 to 40% more
 wire capacitance than the estimate (``net42902``: 25.4 fF against 15.8 fF),
 and coupling to neighbouring nets is 40 to 56% of their extracted
-capacitance (68% on ``net43025``, the one read high). A layer table fitted
-over every net cannot price the coupling of a wire that runs between busy
-neighbours. The
+capacitance (68% on ``net43025``, the one read high). Most of the extra
+capacitance on these nets is extra length: the router took them over 1.4 to
+1.8 times their global routes (``net42902``: 137.6 um against 91.2 um), as
+the correction above says. The
 remedies left are spacing rules on the long north strip nets, which would
 lower their coupling and need routing room that the strip does not have
 spare, or an estimate that counts neighbours. Neither was tried, and the

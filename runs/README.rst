@@ -509,3 +509,36 @@ the standard cell area.
      - 0
      - 5,529 and 8,075
      - 010_column_credit_budget
+   * - 42a
+     - 33821e0 with the top's slew repaired at 40% on the global route (routed repairs 40%), from run 41's tree
+     - xbar_tile
+     - sign-off slack and electrical: PASS; 9 of 9 margins; RC fit 33 of 200
+     - +45.3 (sign-off)
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 8,123
+     - 011_routed_slew_repairs
+   * - 42b
+     - as run 42a with the routed repairs at 20% (ad56a70), from run 42a's detailed route
+     - xbar_tile
+     - sign-off slack and electrical: PASS; 9 of 9 margins; RC fit 29 of 200
+     - +44.5 (sign-off)
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 8,084
+     - 011_routed_slew_repairs
+   * - 42c
+     - 33821e0 with the top's slew repaired at 60% on the global route (routed repairs 40%), from run 41's tree
+     - xbar_tile
+     - sign-off slack and electrical: PASS; 9 of 9 margins; RC fit 42 of 200
+     - +36.3 (sign-off)
+     - 0
+     - +7.8
+     - not kept
+     - not kept
+     - 8,518
+     - 011_routed_slew_repairs

@@ -43,6 +43,31 @@ to global route length (correlation -0.75, about -34% of error per unit of
 ratio). The 22 nets whose detailed route is 1.2 to 1.8 times their global
 route read on average 17.8% low, and 16 of them are among the 42 misses.
 
+The ten worst nets of run 41, each compared by route. C and R are the
+changes of the table-priced wire capacitance and resistance (vias included)
+from the global to the detailed route. The route's part of the error is
+what a straight-line fit of the error on those two changes over all 200
+nets gives (-28.3% per unit of C change and -8.7% per unit of R change);
+the rest is what the table leaves on the detailed route itself:
+
+.. code-block:: text
+
+   net        driver  error   global  detailed  vias    C     R    route part  rest
+   net42809   BUFx2  -31.1%   54.7 um   98.4 um  22/46  +75% +101%   -29.9%    -1.2%
+   net42902   BUFx2  -28.4%   91.2     137.6     44/58  +44%  +10%   -13.4%   -15.0%
+   net43876   BUFx2  -28.4%   90.6     148.2     42/72  +59%  +41%   -20.2%    -8.2%
+   net43947   BUFx2  -26.7%   79.8     140.2     39/53  +71%  +76%   -26.8%    +0.1%
+   net43813   BUFx2  -26.2%   86.6     132.5     33/61  +58%  +59%   -21.5%    -4.7%
+   net43306   BUFx2  -24.4%   87.2     123.4     31/71  +37%  +52%   -15.1%    -9.3%
+   net43200   BUFx2  -24.1%   66.7     113.9     26/32  +71%  +65%   -25.6%    +1.5%
+   net43570   BUFx2  -23.9%   98.0     138.7     39/83  +36%  +44%   -13.9%   -10.0%
+   net42552   BUFx2  -23.3%   77.0     123.6     30/50  +59%  +43%   -20.4%    -2.9%
+   net43025   BUFx2  +22.5%  149.3      86.1     46/32  -38%  -18%   +12.3%   +10.2%
+
+All ten drivers are ``BUFx2_ASAP7_75t_R`` buffers in the north strip, within
+20 um of the partitions' north edge, driving a single partition pin or
+repeater. On nine of the ten the detour is most of the error.
+
 Where the detours came from
 ---------------------------
 

@@ -1247,9 +1247,10 @@ Runs 32 to 36 and 41 share the current clock tree stage (flat insertion
 bound, partition clock balance, threshold swaps after the routed repairs).
 Run 32 is the release 1.1 build, runs 34 to 36 are trial layouts with the
 repair targets below (run record Stage repair targets and margins measured
-again), and run 41 is the release 1.2 build (run record Column credit budget
-in the partition's flow). The partition's run 32 layout is that of run 25,
-and it has no run 36.
+again), run 41 is the release 1.2 build (run record Column credit budget
+in the partition's flow), and run 42 the release 1.3 build (run record
+Routed slew repairs and the RC fit). The partition's run 32 layout is that
+of run 25, its run 42 layout that of run 41, and it has no run 36.
 
 .. list-table::
    :header-rows: 1
@@ -1271,18 +1272,18 @@ and it has no run 36.
      - +23.7, +33.8, +26.9, +27.2
      - -5.1, -0.4, -3.1, +0.6
      - +35.5, +31.3, +27.3, +21.8
-   * - ``xbar_tile`` placement, runs 32, 34, 35, 36, 41
-     - +187.7, -58.3, -79.7, -46.7, -66.3
-     - -80.3, -107.8, -113.3, -114.9, -82.8
-     - +8.5, -4.9, +6.4, +19.8, -1.8
+   * - ``xbar_tile`` placement, runs 32, 34, 35, 36, 41, 42
+     - +187.7, -58.3, -79.7, -46.7, -66.3, -58.7
+     - -80.3, -107.8, -113.3, -114.9, -82.8, -53.8
+     - +8.5, -4.9, +6.4, +19.8, -1.8, -3.1
    * - Clock tree
-     - -23.6, -8.0, -32.4, -12.3, -39.6
-     - -11.2, -8.9, -8.0, -9.6, -37.1
-     - +59.7, +32.6, +57.5, +62.2, +45.9
+     - -23.6, -8.0, -32.4, -12.3, -39.6, -32.0
+     - -11.2, -8.9, -8.0, -9.6, -37.1, -8.1
+     - +59.7, +32.6, +57.5, +62.2, +45.9, +44.6
    * - Routed repairs
-     - +18.4, +22.3, +10.4, +42.8, +5.0
-     - -7.2, -9.6, -4.2, -2.8, +1.2
-     - +56.9, +56.4, +52.2, +56.4, +51.9
+     - +18.4, +22.3, +10.4, +42.8, +5.0, +4.1
+     - -7.2, -9.6, -4.2, -2.8, +1.2, +5.1
+     - +56.9, +56.4, +52.2, +56.4, +51.9, +49.9
 
 The drift of one class moves by up to 109 ps from layout to layout (the
 partition's clock tree register paths, +63.5 to -45.9 ps), as much as any
@@ -1295,21 +1296,24 @@ Margins
 A class's margin is its largest loss, rounded up to a whole ps. Where every
 run gained, the margin is the smallest gain taken as negative, rounded down,
 and the stage may then end below zero in that class. Placement and routed
-margins take the runs 16 to 22, 32 to 36 and 41 together. Clock tree margins
-take runs 32 to 36 and 41 only, because the clock tree stage of runs 16 to 22 had neither
+margins take the runs 16 to 22, 32 to 36, 41 and 42 together. Clock tree margins
+take runs 32 to 36, 41 and 42 only, because the clock tree stage of runs 16 to 22 had neither
 the flat insertion bound nor the present partition clock balance. Where a
 margin came out lower than before, the earlier figure came from that older
 tree (the partition's register paths: -61.2 ps in run 20, now at most
 -45.9 ps). Run 41 raised six margins (its clock tree lost 13.4 ps on the
 partition's output paths and 39.6 and 37.1 ps on the top's register and
 input paths, and its routed repairs gained less than before on three
-classes), and it meets the raised margins too.
+classes), and it meets the raised margins too. Run 42 raised two more: the
+top's routed repairs gained only 4.1 ps on register paths and 49.9 ps on
+output paths, so those margins went from -5 to -4 ps and from -51 to
+-49 ps. Run 42 meets them.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 12 12 12 12 12 12
 
-   * - Stage (ps), runs 16 to 22 / with runs 32 to 36 / with run 41
+   * - Stage (ps), runs 16 to 22 / with runs 32 to 36 / with run 41 / with run 42
      - ``column_pair`` registers
      - inputs
      - outputs
@@ -1317,26 +1321,26 @@ classes), and it meets the raised margins too.
      - inputs
      - outputs
    * - Placement
-     - 59 / 61 / 61
-     - 35 / 35 / 35
-     - 34 / 34 / 34
-     - 30 / 80 / 80
-     - 85 / 115 / 115
-     - 31 / 31 / 31
+     - 59 / 61 / 61 / 61
+     - 35 / 35 / 35 / 35
+     - 34 / 34 / 34 / 34
+     - 30 / 80 / 80 / 80
+     - 85 / 115 / 115 / 115
+     - 31 / 31 / 31 / 31
    * - Clock tree
-     - 62 / 46 / 46
-     - 16 / -9 / -9
-     - -9 / -20 / 14
-     - 50 / 33 / 40
-     - 20 / 12 / 38
-     - -50 / -32 / -32
+     - 62 / 46 / 46 / 46
+     - 16 / -9 / -9 / -9
+     - -9 / -20 / 14 / 14
+     - 50 / 33 / 40 / 40
+     - 20 / 12 / 38 / 38
+     - -50 / -32 / -32 / -32
    * - Routed repairs
-     - -8 / -8 / -8
-     - 6 / 6 / 6
-     - -29 / -27 / -21
-     - -14 / -10 / -5
-     - 18 / 18 / 18
-     - -54 / -52 / -51
+     - -8 / -8 / -8 / -8
+     - 6 / 6 / 6 / 6
+     - -29 / -27 / -21 / -21
+     - -14 / -10 / -5 / -4
+     - 18 / 18 / 18 / 18
+     - -54 / -52 / -51 / -49
 
 Repair targets
 ^^^^^^^^^^^^^^
@@ -1388,8 +1392,8 @@ credit paths then kept 114.1 ps in the partition (67.4 ps in run 37), and the
 top's sign-off setup went from -5.6 to +36.9 ps (runs 41a and 41b, run
 record Column credit budget in the partition's flow).
 
-Against the margins with run 41 (ps, stage slack and margin), the partition
-and the top of run 41 meet all eighteen classes:
+Against the margins with run 42 (ps, stage slack and margin), the partition
+and the top of run 42 meet all eighteen classes:
 
 .. list-table::
    :header-rows: 1
@@ -1420,16 +1424,16 @@ and the top of run 41 meet all eighteen classes:
      - 68.8 / -8
      - 23.4 / 6
      - 28.6 / -21
-     - 31.9 / -5
-     - 42.6 / 18
-     - 35.3 / -51
+     - 40.4 / -4
+     - 67.7 / 18
+     - 36.0 / -49
    * - Sign-off
      - 96.0
      - 24.0
      - 50.4
-     - 36.9
-     - 43.8
-     - 87.2
+     - 44.5
+     - 72.8
+     - 85.9
 
 Routed threshold swaps
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -1452,12 +1456,19 @@ split and are not used above.
 The layer RC values of the flow are fitted to extraction. The estimated and
 extracted delays of the 200 worst top-level nets must agree within 10%, and
 the fit is repeated whenever the layer use of the top changes. The check
-prices the final database's own wires: its global route on the routed
-database follows the detailed wires (run record Column credit budget in the
-partition's flow), so it measures the layer table and not the route. In run
-41 it missed (42 of 200): most misses are weak repeaters of the north strip,
-whose extraction reads 20 to 30% more delay than the table, which a table
-fitted over all nets cannot follow. The attempts are listed in the run
+prices the flow's own last global route, which it keeps on the routed
+database, against the extraction of the detailed wires, so it measures both
+the layer table and how closely the router followed the global route (run
+record Routed slew repairs and the RC fit). In run 41 it missed (42 of 200):
+the routed repairs had added 1,731 slew buffers in the routed north strip,
+and the router took their nets over 1.4 to 1.8 times their global routes.
+The top therefore repairs slew with 40% in hand on the global route and with
+20% on the routed database; the partition keeps 40% in its routed repairs,
+for its scan enable tree. With that (run 42) no judged net is routed 1.2
+times its global route or more, and the fit still misses (29 of 200): the
+judged nets' extracted wire capacitance, against the table's values on
+their own detailed routes, varies with their neighbours by a standard
+deviation of 18%, which a layer table cannot follow. The attempts are listed in the run
 records and in ``signoff/pending``.
 
 Hold margin

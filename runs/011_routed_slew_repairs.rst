@@ -173,4 +173,81 @@ Run 42
 ------
 
 Run 42 is ``make -j2 signoff THREADS=8 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record``
-from an empty build folder on ad56a70; its figures follow below.
+from an empty build folder on ad56a70. The partition's inputs were those of
+run 41 but for the routed repair script, whose change leaves the partition
+at 40%, and its layout and figures came out the same as run 41's. The top's
+layout is that of run 42b to the last figure (setup, hold, buffer counts and
+the RC fit). Sign-off:
+
+.. code-block:: text
+
+   SIGNOFF PASS column_pair: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: ... cell_area_um2=5529 ... power_mw=78.553 period_ns=0.94118 setup_slack_ns=0.023965 hold_slack_ns=0.010178
+   SIGNOFF PASS xbar_tile: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   figures: ... cell_area_um2=7755.5 wire_length_um=1.5818e+06 power_mw=461.03 period_ns=0.94118
+            setup_slack_ns=0.044534 hold_slack_ns=0.009013
+
+The own checks on the same build:
+
+.. code-block:: text
+
+   check_clock: insertion 572.7 ps, limit 595 ps, PASS
+   check_clock: skew 52.5 ps over 41091 registers, limit 100 ps, PASS
+   check_flat_timing: func SS setup worst 43.9 ps between registers, ... PASS
+   check_flat_timing: func FF hold worst 9.0 ps between registers, ... PASS
+   check_slvt: SLVT share 10.8%, limit 32%, PASS      (column_pair; xbar_tile 12.9%)
+   check_ir_split: VDD 0.921% + 0.332% = 1.252%, limit 2.0%, PASS
+   check_ir_split: VSS 0.684% + 0.394% = 1.078%, limit 2.0%, PASS
+   check_margins: PASS                                (both levels, 9 of 9 classes each)
+   scan_shift_sim: PASS, 41172 flops on every chain of xbar_tile
+   four_state_sim: PASS, no unknown control output after reset
+   check_rc_fit: 200 worst nets from 139.0 to 178.8 ps, mean error 5.4%, worst +22.0%
+   check_rc_fit: 29 of 200 nets beyond 10.0%
+   check_rc_fit: FAIL
+
+The floorplan, cell class, stage drift and bump feed point checks passed as
+well, and make ended with the error of ``check-rc-fit`` alone. The stage
+margins passed with the margins of run 41; two of the top's routed margins
+were then raised with run 42's drift (register paths -5 to -4 ps, output
+paths -51 to -49 ps; the plan, Cell mix and stage margins), and run 42 meets
+them. ``signoff run --release`` passed the partition (29 passed; ``drc``,
+``mutants`` and ``record`` among them) and the top (30 passed; ``levels``,
+``drc`` and ``record`` among them, ``drc`` in 4,331 s), and ``make handoff`` built and checked
+every hand-off view of both levels (exit 0; Liberty against the layout's port
+timing within 1.64 ps at the top).
+
+Against run 41 (release 1.2), the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 41
+     - Run 42
+   * - Sign-off setup, hold (ps)
+     - +36.9, +8.8
+     - +44.5, +9.0
+   * - Flat insertion, skew (ps)
+     - 574.6, 54.4
+     - 572.7, 52.5
+   * - Cell area, sign-off (um2)
+     - 8,075
+     - 7,756
+   * - Placed cells
+     - 61,193
+     - 61,695
+   * - Design repair, setup repair, hold cells
+     - 10,947, 1,761, 13,354
+     - 10,821, 2,632, 13,127
+   * - SLVT share
+     - 10.3%
+     - 12.9%
+   * - Power at the workload (TT)
+     - 461.8 mW
+     - 461.0 mW
+   * - RC fit beyond 10%
+     - 42 (mean 6.4%, worst -31.1%)
+     - 29 (mean 5.4%, worst +22.0%)
+
+The RC fit stays open in ``signoff/pending``; the README says that the
+design is not signed off against it.

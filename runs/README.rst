@@ -542,3 +542,14 @@ the standard cell area.
      - not kept
      - 8,518
      - 011_routed_slew_repairs
+   * - 42
+     - ad56a70, from an empty build folder (release 1.3)
+     - both
+     - SIGNOFF PASS at both levels, --release PASS at both levels; own checks pass but the RC fit (29 of 200); 18 of 18 margins
+     - +24.0 and +44.5 (sign-off)
+     - 0
+     - +10.2 and +9.0
+     - 0
+     - 0
+     - 5,529 and 7,756
+     - 011_routed_slew_repairs

@@ -13,8 +13,8 @@ what you must provide around each tile, and how the flow that made it is set
 up.
 
 Figures name the run that they come from, as listed in the table of runs in
-``runs/``. The current layouts are those of run 41 (release 1.2), built from
-an empty build folder on commit 33821e0. The sign-off command passed both
+``runs/``. The current layouts are those of run 42 (release 1.3), built from
+an empty build folder on commit ad56a70. The sign-off command passed both
 levels (SIGNOFF PASS, and ``--release`` PASS), and one target of the
 project's own checks stays open, the RC fit (see Known limits).
 
@@ -121,7 +121,7 @@ set-up reads the partition's.
      - The constraints of each mode as the timer read them on the final
        layout, in one file each.
 
-Every file of the current build comes from the final databases of run 41 (``make handoff``, exit 0).
+Every file of the current build comes from the final databases of run 42 (``make handoff``, exit 0).
 
 Each Liberty view is written in a session of its own with only its corner
 loaded, from ``constraints/LEVEL_views.sdc``. That file reads the func
@@ -195,7 +195,7 @@ Placing the tile
 Outline and pins
 ~~~~~~~~~~~~~~~~
 
-The tile is 777.6 um wide and 486.0 um tall (run 41). Its LEF blocks every
+The tile is 777.6 um wide and 486.0 um tall (run 42). Its LEF blocks every
 layer from M1 to M9 over the whole die, so the plane routes signals only in
 the channels between tiles. Signal pins are 24 nm wide and 84 nm deep at the
 die edge.
@@ -242,7 +242,7 @@ Clock
 ~~~~~
 
 ``clk`` enters at the north-east corner, where the plane's spine drops. The
-tile's tree adds this insertion between the pin and the registers (run 41):
+tile's tree adds this insertion between the pin and the registers (run 42):
 
 .. list-table::
    :header-rows: 1
@@ -253,24 +253,24 @@ tile's tree adds this insertion between the pin and the registers (run 41):
      - FF
      - Source
    * - Mean arrival at the top's registers
-     - 554.2 ps
-     - 445.7 ps
-     - 388.7 ps
+     - 550.2 ps
+     - 441.3 ps
+     - 384.2 ps
      - sign-off, clocks
    * - Latest register, partitions included
-     - 574.6 ps
+     - 572.7 ps
      -
      -
      - own check, flat
    * - Earliest register, partitions included
-     - 520.1 ps
+     - 520.2 ps
      -
      -
      - own check, flat
    * - Skew at port registers (``clk``)
-     - 14.0 ps
-     - 16.8 ps
-     - 19.4 ps
+     - 16.1 ps
+     - 16.2 ps
+     - 17.2 ps
      - sign-off, clocks (limit 47.1 ps)
    * - Skew at port registers (``reg_clk``)
      - 0.7 ps
@@ -279,13 +279,13 @@ tile's tree adds this insertion between the pin and the registers (run 41):
      - sign-off, clocks (limit 250 ps)
 
 The specification allows at most 595 ps of insertion from the corner pin and
-100 ps of skew over all registers (54.4 ps flat, run 41). Every tile adds the
+100 ps of skew over all registers (52.5 ps flat, run 42). Every tile adds the
 same insertion, so the skew that the spine leaves between the corner pins of
 two neighbouring tiles comes out of your share of each link's cycle. The Liberty views contain the insertion as
 clock tree path arcs. ``reg_clk`` has a small tree of its own (47.7 ps mean
-arrival at SS, run 41). The top may feed a partition's clock pin through delay buffers
+arrival at SS, run 42). The top may feed a partition's clock pin through delay buffers
 beside it to balance its port paths, bounded 15 ps short of the flat
-insertion limit; in run 41 ``u_pair0`` and ``u_pair1`` have one each (14.8
+insertion limit; in runs 41 and 42, whose clock tree stages are the same, ``u_pair0`` and ``u_pair1`` have one each (14.8
 and 15.3 ps at the placed tree), ``u_pair2`` two (28.9 ps) and ``u_pair3``
 none.
 
@@ -352,8 +352,8 @@ must also give the hold time.
      - no hold check
 
 In shift and capture both clocks run at 10 ns and every port gets 20% of it.
-Sign-off met every budget in every mode at SS, TT and FF (run 41: setup slack
-+36.9 ps, hold slack +8.8 ps).
+Sign-off met every budget in every mode at SS, TT and FF (run 42: setup slack
++44.5 ps, hold slack +9.0 ps).
 
 Supplies and feed points
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -371,7 +371,7 @@ The static drop is budgeted at 1.4% in the top and 0.6% in a partition, which
 adds up to the specification's 2% for the tile. Sign-off adds the
 specification's 1.5 mW to each memory's own power at the workload. The tile's
 figures assume ideal supplies at the feed points, so any drop in the bumps
-and package comes on top. In run 41 the top's drop was 0.92% on ``VDD`` and
+and package comes on top. In run 42 the top's drop was 0.92% on ``VDD`` and
 0.68% on ``VSS``, and the partition's 0.33% and 0.39%, so the two add to
 1.25% and 1.08%.
 
@@ -386,13 +386,13 @@ with ``clk`` at 941.18 ps and ``reg_clk`` at 5 ns.
    :header-rows: 1
 
    * - Figure
-     - Tile (run 41)
-     - One partition (run 41)
+     - Tile (run 42)
+     - One partition (run 42)
    * - Total at the workload
-     - 461.8 mW
+     - 461.0 mW
      - 78.6 mW
    * - Memories and partitions
-     - 432.7 mW
+     - 432.6 mW
      - 72.0 mW
    * - Leakage of the standard cells
      - 2.2 mW
@@ -401,7 +401,7 @@ with ``clk`` at 941.18 ps and ``reg_clk`` at 5 ns.
      - 2,952 ns
      -
 
-64 tiles at this workload take about 29.6 W. About 88% of the tile's power
+64 tiles at this workload take about 29.5 W. About 88% of the tile's power
 is the memories' own (the 16 row buffer memories and the 64 crosspoint
 memories), taken from their typical-only Liberty views, so these figures are
 estimates.
@@ -496,7 +496,7 @@ chain holds at most 1,000 flip-flops of one clock domain, and the chains of a
 partition about 660 each at read-ahead depth 1. The chains are stitched after
 placement, so the RTL ties the scan outputs to 0 and only the netlist and the
 views have them. Each chain starts and ends at the north edge. The project's
-scan shift simulation passed through all 60 chains on the layouts of run 41.
+scan shift simulation passed through all 60 chains on the layouts of run 42.
 
 Flow set-up
 -----------
@@ -583,13 +583,15 @@ and clocks. The fitted table, ``flow/tech/rc_fit.tcl``, holds the layer and
 via values fitted to the extraction of routed layouts, and the generator
 takes them into ``rc.tcl``. Layers that the table leaves out keep the kit's
 values, and M8 and M9 take their resistance from the kit's extraction rules.
-The layouts of runs 15 to 41 were built with the table fitted to run 15's
+The layouts of runs 15 to 42 were built with the table fitted to run 15's
 extraction, and the RC fit of the 200 worst top nets still missed (23 nets
-beyond 10% in run 15, 53 in run 25, 23 in run 32, 42 in run 41). In run 41
-most of the misses are weak repeaters of the north strip, whose extraction
-reads 20 to 30% more delay than the table (run record Column credit budget in
-the partition's flow). Estimates of wires beside the row buses are therefore
-optimistic by up to that much before extraction.
+beyond 10% in run 15, 53 in run 25, 23 in run 32, 42 in run 41, 29 in run
+42). In run 41 most misses were nets that the router took over 1.4 to 1.8
+times their global routes; in run 42 none is, and the misses come from the
+table's spread: a judged net's extracted wire capacitance lies 0.63 to 1.55
+times the table's value on its own route, with its neighbours (run record
+Routed slew repairs and the RC fit). Estimates of long wires before
+extraction are therefore off by up to about 20% either way.
 
 Stage margins
 ~~~~~~~~~~~~~
@@ -619,9 +621,9 @@ and each stage's setup repair aims at the largest margin of its classes
      - 40 / 38 / -32
    * - Routing, after the routed repairs (``7_eco``)
      - -8 / 6 / -21
-     - -5 / 18 / -51
+     - -4 / 18 / -49
 
-Both levels of run 41 meet all nine classes each (the plan, Cell mix and
+Both levels of run 42 meet all nine classes each (the plan, Cell mix and
 stage margins). The partition's flow times its ``col_credit`` inputs with a
 budget of 500 ps instead of the SDC's 400 ps (``flow_input_budgets``),
 because the top delivers them about 67 ps later against the partition's
@@ -645,9 +647,9 @@ pins.
 Known limits
 ------------
 
-* Both levels pass the sign-off command (run 41), but the design is not
+* Both levels pass the sign-off command (run 42), but the design is not
   signed off against every target: the project's own checks miss the RC fit
-  of the 200 worst top nets (42 beyond 10%), in ``signoff/pending``.
+  of the 200 worst top nets (29 beyond 10%), in ``signoff/pending``.
 * With ``XP_CREDIT_LIMIT`` below 9, a single row streaming to a single column
   can't reach full rate.
 * A bad column credit is detected only when its column has no flit in flight.

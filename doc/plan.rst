@@ -1726,13 +1726,13 @@ Status
 ------
 
 The protocol models have been run and pass. Both levels have been taken from
-synthesis to GDS at R = 1 and pass the sign-off command on one commit: run 41
-(``make signoff`` from an empty build folder on commit 33821e0, release 1.2)
+synthesis to GDS at R = 1 and pass the sign-off command on one commit: run 42
+(``make signoff`` from an empty build folder on commit ad56a70, release 1.3)
 gave SIGNOFF PASS for the partition and for the top, with setup at +24.0 and
-+36.9 ps and hold at +10.2 and +8.8 ps, a flat clock insertion of 574.6 ps
-and a flat skew of 54.4 ps, and every stage class at its margin. One target
++44.5 ps and hold at +10.2 and +9.0 ps, a flat clock insertion of 572.7 ps
+and a flat skew of 52.5 ps, and every stage class at its margin. One target
 that the command does not measure stays open: the RC fit of the 200 worst
-top nets (42 of 200 beyond 10%). Figures that rest on the SRAM views are
+top nets (29 of 200 beyond 10%). Figures that rest on the SRAM views are
 estimates.
 
 RTL freeze is declared at commit d6148ac. Any later RTL change needs a reason

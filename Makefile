@@ -56,7 +56,7 @@ $(B)/$(1)/synth/$(1).v: $(B)/$(1)/stamps/synth.sum
 $(call STAGE_RULE,$(1),1_floorplan,$(B)/$(1)/synth/$(1).v,floorplan,flow/scripts/scan_swap.tcl)
 $(call STAGE_RULE,$(1),2_pdn,$(B)/$(1)/1_floorplan.odb,pdn,)
 $(call STAGE_RULE,$(1),3_place,$(B)/$(1)/2_pdn.odb,place,flow/scripts/scan_stitch.tcl)
-$(call STAGE_RULE,$(1),4_cts,$(B)/$(1)/3_place.odb,cts,)
+$(call STAGE_RULE,$(1),4_cts,$(B)/$(1)/3_place.odb,cts,flow/scripts/scan_reorder.tcl)
 $(call STAGE_RULE,$(1),5_groute,$(B)/$(1)/4_cts.odb,groute,)
 $(call STAGE_RULE,$(1),6_droute,$(B)/$(1)/5_groute.odb,droute,)
 $(call STAGE_RULE,$(1),7_eco,$(B)/$(1)/6_droute.odb,eco,)

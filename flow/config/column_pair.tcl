@@ -54,6 +54,12 @@ set place_density 0.55
 set clock_layers M5-M6
 set ram_clock_pins {clk}
 set ram_clock_buffer BUFx4f_ASAP7_75t_SL
+# The memories are clocked from their own clock buffer, without the tree's root buffer behind it, and that buffer
+# becomes a BUFx12f once the tree is built (flow/scripts/cts.tcl): the memory's clock then comes about 15 ps earlier
+# at SS in the partition, its 50 ps input hold takes fewer buffers, and the read path gains what the memory inputs'
+# setup gives up. Built as the tree's sink, a BUFx12f changed the tree and took more hold buffers (trial 43c).
+set ram_clock_direct 1
+set ram_clock_driver_after_tree BUFx12f_ASAP7_75t_SL
 set cts_root_buffer BUFx16f_ASAP7_75t_SL
 set cts_cluster_size 20
 set cts_cluster_diameter 40
@@ -83,6 +89,11 @@ set flow_input_budgets {{col_credit[*]} 500}
 set hold_margin 6
 # Scan shift paths need a hold buffer at almost every flop, beyond the default cap of 20% of the cells.
 set hold_buffer_percent 60
+
+# Scan chains are ordered again on the built tree (flow/scripts/scan_reorder.tcl). Its report counts the links whose
+# capture clock arrives more than 10 ps after their launch clock.
+set scan_reorder_chains {0 1 2 3 4 5 6 7 8 9 10 11}
+set scan_reorder_tolerance 10
 
 # Routing
 set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.1 M6 0.1}

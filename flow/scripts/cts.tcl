@@ -63,6 +63,110 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
+# Clock each memory from its own clock buffer
+# The tree builder balances each memory's clock buffer with the registers around it and then gives the buffer's
+# output net a root buffer of its own, so the memory's clock arrived two buffers after its launching registers'
+# (run 42: about 18 ps later at FF), and its 50 ps input hold took hold buffers on the write data and address.
+# Where a tree buffer drives memory clock pins alone, the pins go to the net ahead of it and the buffer is taken
+# out: the memory is then clocked one buffer after the registers. Each memory's clock arrival, its worst input
+# setup and its worst read setup are logged before and after.
+if {[info exists ram_clock_direct] && $ram_clock_direct} {
+  proc ram_clock_state {inst} {
+    global ram_clock_pins
+    set pin [get_pins [$inst getName]/[lindex $ram_clock_pins 0]]
+    with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+    if {![regexp {\((\w+) \^\) r ([0-9.]+):([0-9.]+)} $text -> clock early late]} {
+      error "cts: no clock arrival at [get_full_name $pin]"
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni $ram_clock_pins && [$iterm getNet] ne "NULL"} {
+        lappend inputs [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    set in [find_timing_paths -path_delay max -to $inputs -group_path_count 1]
+    set out [find_timing_paths -path_delay max -from [get_cells [$inst getName]] -group_path_count 1]
+    return [list $late [expr {[llength $in] ? [get_property [lindex $in 0] slack] : ""}] \
+      [expr {[llength $out] ? [get_property [lindex $out 0] slack] : ""}]]
+  }
+  set rams {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $ram_master} {
+      lappend rams $inst
+    }
+  }
+  set before [dict create]
+  foreach inst $rams {
+    dict set before [$inst getName] [ram_clock_state $inst]
+  }
+  set taken 0
+  foreach inst $rams {
+    foreach pin $ram_clock_pins {
+      while {1} {
+        set net [[$inst findITerm $pin] getNet]
+        set driver ""
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+          }
+        }
+        if {$driver eq "" || ![string match clkbuf* [$driver getName]] || \
+            ![regexp {^BUF} [[$driver getMaster] getName]]} {
+          break
+        }
+        set loads {}
+        set others 0
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} {
+            continue
+          }
+          if {[[[$iterm getInst] getMaster] getName] eq $ram_master && [[$iterm getMTerm] getName] in $ram_clock_pins} {
+            lappend loads $iterm
+          } else {
+            incr others
+          }
+        }
+        if {$others > 0 || [llength [$net getBTerms]] > 0} {
+          break
+        }
+        set upper [[$driver findITerm A] getNet]
+        foreach iterm $loads {
+          $iterm disconnect
+          $iterm connect $upper
+        }
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        incr taken
+      }
+    }
+  }
+  # A memory whose inputs have setup to spare gets a stronger clock buffer, which takes its clock earlier still
+  set swapped 0
+  if {[info exists ram_clock_driver_after_tree]} {
+    set stronger [$db findMaster $ram_clock_driver_after_tree]
+    foreach inst $rams {
+      foreach pin $ram_clock_pins {
+        set net [[$inst findITerm $pin] getNet]
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq $ram_clock_buffer} {
+            [$iterm getInst] swapMaster $stronger
+            incr swapped
+          }
+        }
+      }
+    }
+    detailed_placement
+  }
+  estimate_parasitics -placement
+  foreach inst $rams {
+    lassign [dict get $before [$inst getName]] late_before in_before out_before
+    lassign [ram_clock_state $inst] late_after in_after out_after
+    puts [format "cts: memory %s clock %.1f to %.1f ps at SS, input setup %s to %s ps, read setup %s to %s ps" \
+      [$inst getName] $late_before $late_after $in_before $in_after $out_before $out_after]
+  }
+  puts "cts: took out $taken tree buffers that drove memory clock pins alone, and gave $swapped memory clock buffers a stronger cell"
+}
+
 # Balance each partition's port paths by its clock arrival
 # The tree builder balances a partition's registers with the top's, but the paths into a partition and those out of
 # it then end with whatever slack the tree leaves them: one layout missed the inputs by 27 ps with 40 ps to spare on
@@ -325,13 +429,19 @@ if {[info exists gate_skew_limit]} {
   estimate_parasitics -placement
 }
 
+# Order the scan chains again on the built tree (flow/scripts/scan_reorder.tcl)
+if {[info exists scan_reorder_chains]} {
+  source [file join [file dirname [info script]] scan_reorder.tcl]
+  estimate_parasitics -placement
+}
+
 report_clock_skew > $build/reports/4_cts.skew.rpt
 report_clock_latency > $build/reports/4_cts.latency.rpt
 
 # Repair setup, then hold at both corners
 set target [setup_target 4_cts]
-repair_timing -setup -skip_pin_swap -setup_margin $target
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_setup cts -skip_pin_swap -setup_margin $target
+repair_hold cts
 detailed_placement
 check_placement
 

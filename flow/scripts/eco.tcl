@@ -46,9 +46,9 @@ proc eco_round {round} {
   global_route -start_incremental
   repair_design -slew_margin $eco_slew_margin
   if {$round == 1} {
-    repair_timing -setup -skip_pin_swap -setup_margin [setup_target routed]
+    repair_setup eco -skip_pin_swap -setup_margin [setup_target routed]
   }
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  repair_hold eco
   detailed_placement
 
   # Unroute the nets of new, resized and moved cells

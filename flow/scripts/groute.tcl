@@ -21,8 +21,8 @@ if {[info exists max_wire_length]} {
   lappend design_options -max_wire_length $max_wire_length
 }
 repair_design {*}$design_options
-repair_timing -setup -skip_pin_swap -setup_margin [setup_target routed]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_setup groute -skip_pin_swap -setup_margin [setup_target routed]
+repair_hold groute
 detailed_placement
 global_route -end_incremental
 

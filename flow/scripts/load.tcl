@@ -165,3 +165,36 @@ proc report_stage {name} {
   report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $build/reports/$name.setup.rpt
   report_checks -path_delay min -group_path_count 5 -format end > $build/reports/$name.hold.rpt
 }
+
+# Hold buffers in the block: the cells that hold repairs name hold*
+proc hold_buffer_count {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match hold* [$inst getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Repair hold after setup, and log what it added and what it did to setup
+# Each stage repairs setup first; the log shows the hold buffers before and after each repair and the setup slack
+# and total negative slack that the hold repair leaves, so that a hold repair that undoes setup repair shows.
+proc repair_hold {stage} {
+  global hold_margin hold_buffer_percent
+  set before [hold_buffer_count]
+  set wns [expr {[sta::worst_slack_cmd max] * 1e12}]
+  set tns [expr {[sta::total_negative_slack_cmd max] * 1e12}]
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  set after [hold_buffer_count]
+  puts [format "%s: hold repair, %d hold buffers before and %d after, setup wns %.1f to %.1f ps, tns %.1f to %.1f ps" \
+    $stage $before $after $wns [expr {[sta::worst_slack_cmd max] * 1e12}] $tns \
+    [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
+}
+
+# Repair setup, and log the hold buffers before and after
+proc repair_setup {stage args} {
+  set before [hold_buffer_count]
+  repair_timing -setup {*}$args
+  puts [format "%s: setup repair, %d hold buffers before and %d after" $stage $before [hold_buffer_count]]
+}

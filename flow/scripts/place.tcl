@@ -100,7 +100,7 @@ repair_design {*}$design_options
 
 # Repeat long wires and repair setup before the tree
 set target [setup_target 3_place]
-repair_timing -setup -skip_pin_swap -setup_margin $target
+repair_setup place -skip_pin_swap -setup_margin $target
 
 # Legalize
 detailed_placement
@@ -112,7 +112,7 @@ optimize_mirroring
 # 310 um away (run 32), which left a register file read net at 66.5 fF and 315 ps of slew.
 estimate_parasitics -placement
 repair_design {*}$design_options
-repair_timing -setup -skip_pin_swap -setup_margin $target
+repair_setup place -skip_pin_swap -setup_margin $target
 detailed_placement
 check_placement
 

@@ -12,10 +12,12 @@
 # depth of the tree a chain takes all of its flip-flops on one branch before it goes on to the next, nearest first,
 # so that consecutive flip-flops share a leaf wherever the chain's members allow, and the links that change leaf
 # go between branches that part as low in the tree as they can. The hold buffers that earlier repairs put on a link
-# alone are taken out first, since the link changes. Synchronizer pairs stay together, first stage first, and
-# falling-edge flip-flops stay at the end. Each chain's leaf changes, its links whose capture clock arrives more
-# than the tolerance after the launch clock at FF, the worst such difference and the Manhattan length of its links
-# are written before and after to reports/scan_reorder.rpt.
+# alone are taken out first, since the link changes. Synchronizer pairs stay together, first stage first,
+# falling-edge flip-flops stay at the end, and the chain's last flip-flop stays last, so that the path from it to
+# the scan output, which may pass inverters shared with other logic, keeps its inversions. Each chain's leaf
+# changes, its links whose capture clock arrives more than the tolerance after the launch clock at FF, the worst
+# such difference and the Manhattan length of its links are written before and after to reports/scan_reorder.rpt,
+# the order to reports/scan_order.rpt and the chains' ends to reports/scan_chains.rpt.
 
 proc reorder_driver {net} {
   foreach iterm [$net getITerms] {
@@ -189,38 +191,10 @@ proc reorder_chains {block chain_ports tolerance report} {
     }
     set count [llength $flops]
 
-    # The nets at the chain's ends: the scan input's net ahead of the first link, and the pin that takes the last QN
+    # The scan input's net ahead of the first link. The last flip-flop stays last: the path from its QN to the
+    # scan output may pass inverters that also feed other logic, and the chain's inversion count must not change.
     lassign [reorder_link_source [[[lindex $flops 0] findITerm SI] getNet]] head_net head_buffers
-    # Walk back from the scan output to the last QN, or to the first net that also feeds other loads: the pin on
-    # that net, which leads to the scan output alone, moves to the new last QN
-    set tail_net [[[lindex $flops end] findITerm QN] getNet]
-    set tail_pin ""
-    set net [$out_port getNet]
-    set sink $out_port
-    while {$net ne $tail_net} {
-      set driver [reorder_driver $net]
-      if {$driver eq ""} {
-        error "scan_reorder: scan_out\[$chain\] is not driven"
-      }
-      set loads [llength [$net getBTerms]]
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-          incr loads
-        }
-      }
-      if {$loads != 1} {
-        break
-      }
-      set inst [$driver getInst]
-      if {![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
-        error "scan_reorder: scan_out\[$chain\] is driven by [$inst getName], not by buffers from its last flip-flop"
-      }
-      set sink [$inst findITerm A]
-      set net [$sink getNet]
-    }
-    set out_box [$out_port getBBox]
-    set out_x [expr {([$out_box xMin] + [$out_box xMax]) / 2.0 / $dbu}]
-    set out_y [expr {([$out_box yMin] + [$out_box yMax]) / 2.0 / $dbu}]
+    set last [lindex $flops end]
 
     # Describe each flip-flop
     set info [dict create]
@@ -270,14 +244,19 @@ proc reorder_chains {block chain_ports tolerance report} {
       set hy [expr {([$in_box yMin] + [$in_box yMax]) / 2}]
     }
     set items {}
+    set last_unit {}
     foreach unit $units {
+      if {[lsearch -exact $unit $last] >= 0} {
+        set last_unit $unit
+        continue
+      }
       set first [lindex $unit 0]
       lassign [dict get $info [$first getName]] x y
       lappend items [list [reorder_clock_path [[$first findITerm CLK] getNet]] $x $y $unit]
     }
     set ::reorder_x [expr {double($hx) / $dbu}]
     set ::reorder_y [expr {double($hy) / $dbu}]
-    set order [reorder_walk $items 0]
+    set order [concat [reorder_walk $items 0] $last_unit]
     lappend order {*}$falling
     if {[llength $order] != $count} {
       error "scan_reorder: chain $chain lost flip-flops in the reorder"
@@ -308,8 +287,9 @@ proc reorder_chains {block chain_ports tolerance report} {
       $si connect $previous
       set previous [[$inst findITerm QN] getNet]
     }
-    $sink disconnect
-    $sink connect $previous
+    if {[lindex $order end] ne $last} {
+      error "scan_reorder: chain $chain no longer ends on [$last getName]"
+    }
 
     # The order as built: a line per flip-flop, scan input first
     set position 0

@@ -438,6 +438,22 @@ if {[info exists scan_reorder_chains]} {
 report_clock_skew > $build/reports/4_cts.skew.rpt
 report_clock_latency > $build/reports/4_cts.latency.rpt
 
+# Take out the hold buffers that placement added with ideal clocks
+# The router's setup repair ends with a hold pass, so the placement stage buffers hold paths, mostly the memories'
+# inputs, against ideal clocks. They are not revisited once the tree exists, and the built tree needs fewer: in the
+# partition the tree's hold repair then ends with 809 hold buffers instead of 2,191 (trial 43e).
+set placement_hold {}
+foreach inst [$block getInsts] {
+  if {[string match hold* [$inst getName]]} {
+    lappend placement_hold [$inst getName]
+  }
+}
+if {[llength $placement_hold] > 0} {
+  remove_buffers {*}$placement_hold
+}
+puts "cts: took out [llength $placement_hold] hold buffers from placement, [hold_buffer_count] left"
+estimate_parasitics -placement
+
 # Repair setup, then hold at both corners
 set target [setup_target 4_cts]
 repair_setup cts -skip_pin_swap -setup_margin $target

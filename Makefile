@@ -17,7 +17,7 @@ HASH := scripts/input_hash.sh
 RTL := $(sort $(wildcard rtl/*.v rtl/*.vh))
 FORCE:
 
-.PHONY: all ci test sim read-ahead model signoff checks views handoff clean \
+.PHONY: all ci test sim read-ahead model signoff checks views handoff clean hold-groups \
 	$(foreach level,$(LEVELS),$(level) handoff-$(level) $(addprefix $(level)-,synth views $(STAGES)))
 
 all: xbar_tile
@@ -211,6 +211,10 @@ $(FLAT_TIMING): check-flat-timing-%:
 		$(call PNR_LOG,xbar_tile,scripts/check_flat_timing.tcl,check_flat_timing_$*,2)
 check-rc-fit:
 	DB=$(B)/xbar_tile/8_finish.odb SPEF=$(B)/signoff/xbar_tile/parasitics/SS.spef $(call PNR,xbar_tile,scripts/check_rc_fit.tcl)
+# Hold buffers by endpoint group, a report (scripts/hold_groups.tcl), read with sign-off's extraction
+hold-groups:
+	SPEF_DIR=$(B)/signoff/column_pair/parasitics $(call PNR,column_pair,scripts/hold_groups.tcl)
+	SPEF_DIR=$(B)/signoff/xbar_tile/parasitics $(call PNR,xbar_tile,scripts/hold_groups.tcl)
 check-cells:
 	SIGNOFF_REPORT=$(B)/signoff/column_pair/report.json $(call PNR,column_pair,scripts/count_cells.tcl)
 	SIGNOFF_REPORT=$(B)/signoff/xbar_tile/report.json $(call PNR,xbar_tile,scripts/count_cells.tcl)

@@ -9,7 +9,9 @@ and credit changes that the interface needed. Rows 13 to 16 were found by the
 testbench and rows 17 and 18 by the first layouts of the top, and each is
 fixed. Rows 19 to 29 were found by the layout and closure runs. Rows 30 and 31
 are survivors of the sign-off mutants check of the top that no sequence at the
-ports can show, so unit testbenches of their modules cover them.
+ports can show, so unit testbenches of their modules cover them. Rows 32 and
+33 are changes of the clock and scan structure that the hold buffer recovery
+of release 1.4 made.
 
 Bench runs are runs of the top-level testbench ``tb/xbar_tile_tb.sv`` with the
 plusarg given. Runs built at R = 1, 2 and 3 use the read-ahead depth as a
@@ -372,3 +374,31 @@ recorded yet.
        and a dropped flit, and in random traffic, and requires ``accepted``
        and ``dropped`` low after every reset edge. With the lost reset it
        fails with ``accepted 1 and dropped 0 after a reset edge``.
+   * - 32
+     - The scan chains were stitched by location before the clock tree, so
+       half of the links joined flip-flops on two clock leaves. At FF such a
+       link loses the derates on the clock paths that it does not share, and
+       in run 42 those links took all 1,950 link hold buffers of the
+       partition and all 3,707 of the top, the links within a leaf none.
+     - minor
+     - A stage orders each chain again on the built tree, keeping its
+       flip-flops, ports and length (``flow/scripts/scan_reorder.tcl``; the
+       plan, Scan). No lockup latch is needed: the latest capture clock of a
+       link after the reorder is 20.6 ps after its launch clock at FF.
+     - Run 43: the scan shift simulation through all 60 chains
+       (``make check-scan-shift``), sign-off's shift and capture modes, and
+       the stage's report ``reports/scan_reorder.rpt`` (run record Hold
+       buffer recovery, and release 1.4).
+   * - 33
+     - Each memory was clocked two buffers after the registers that write
+       it, because the tree builder gave the memory's own clock buffer a
+       root buffer of its own, and the memories' 50 ps input hold took
+       1,429 hold buffers in the partition in run 42.
+     - minor
+     - The clock tree step takes that root buffer out and makes the memory's
+       buffer a BUFx12f once the tree is built (the plan, Clock tree). The
+       partition's memories are clocked about 16 ps earlier at SS; the read
+       path gains that and the memory inputs' setup gives it up.
+     - Run 43: sign-off's setup and hold at both levels, the flat clock
+       insertion and skew (``make check-clock``) and the step's log of each
+       memory's clock arrival, input setup and read setup.

@@ -567,6 +567,29 @@ edge: its ``scan_out`` then took 570 ps of repeaters to reach the north edge,
 and the top's scan outputs were the worst endpoints of the flow in functional
 mode (-24.3 ps after the routed repairs, run 16 on the layouts of run 15).
 
+From run 43 the chains are ordered again once the clock tree is built
+(``flow/scripts/scan_reorder.tcl``, inside the clock tree step, before its
+repairs). Stitched before the tree, every second link joined flip-flops on
+two clock leaves, and at FF such a link loses to the early and late derates
+on the part of the two clock paths that it does not share: in run 42 the
+links between leaves carried all 1,950 of the partition's link hold buffers
+and all 3,707 of the top's, and the links within one leaf none, whatever
+their nominal skew. Each chain keeps its flip-flops, its ports and its
+length, and is walked on the tree: at each depth it takes all its flip-flops
+on one branch before the next, nearest first. Synchronizer pairs stay
+together and falling-edge flip-flops stay at the end. Each chain's last flip-flop stays last, so
+the path to the scan output keeps its inversions. The leaf changes fell
+from 3,572 to 1,325 in the partition and from 4,911 to 838 at the top (run
+43), and the shift hold buffers from 1,974 to 237 and from 3,744 to
+296. The links are longer: 18.3 to 33.0 mm over the partition's 12
+chains and 20.4 to 29.5 mm over the top's. No link needs a lockup latch: the
+latest capture clock of a link after the reorder is 20.6 ps after its launch
+clock at FF in the partition and 9.5 ps at the top, far below the
+clock-to-output delay. The stage writes
+each chain's figures before and after to ``reports/scan_reorder.rpt`` and the
+order as built to ``reports/scan_order.rpt`` (run record Hold buffer
+recovery, and release 1.4).
+
 Clock gating
 ------------
 
@@ -708,7 +731,13 @@ memories' hold in functional and capture mode, and one that reaches any other
 data pin serves functional and capture paths. A buffer whose paths end at
 both kinds is counted apart.
 
-Hold buffers are the largest addition, about a quarter of the placed cells at
+Run 43 (release 1.4) placed 32,821 cells in the partition and
+58,350 at the top, of which 1,998 and 8,882 are hold
+buffers (run 42: 38,042 and 61,695, with 7,371 and 13,127). The README gives
+its table by class, and the run record Hold buffer recovery, and release 1.4
+the hold buffers by endpoint group.
+
+Until run 42, hold buffers were the largest addition, about a quarter of the placed cells at
 both levels. Shift paths take 29% of them in the partition and 37% at the top,
 because a flip-flop drives the next scan-in pin with no logic between. The
 memory inputs take 24% and 21%, because of their 50 ps of hold (typical view,
@@ -822,7 +851,20 @@ west column, was not built.
 
 Before the tree is built, every memory gets a clock buffer of its own beside
 its clock pins, so the memory is a sink of the register tree and is clocked
-with the flip-flops near it. The tree builder copies each of these buffers once
+with the flip-flops near it. The tree builder gives that buffer's output a
+root buffer of its own, so until run 42 a memory was clocked two buffers
+after the registers around it, and its 50 ps input hold (an estimate from
+the typical-only view) took hold buffers on the write data and address. From
+run 43 the clock tree step takes out each tree buffer that drives memory
+clock pins alone and makes the memory's own buffer a BUFx12f once the tree
+is built. The partition's memories are then clocked 14.9 to 17.0 ps earlier
+at SS: the read path into the eight-way column multiplexer gains that, the
+memory inputs' setup gives it up and the flow repairs them, and the
+partition's memory-input hold buffers fell from 1,429 to 128 (run record
+Hold buffer recovery, and release 1.4). The step logs each memory's clock
+arrival, worst input setup and worst read setup before and after. Built
+before the tree, a BUFx12f changed the tree and took three times the hold
+buffers. The tree builder copies each of these buffers once
 at the top, so the 16 row buffer memories are driven by 32 of them, one for
 each clock pin, each followed by one tree buffer.
 
@@ -1177,7 +1219,12 @@ the flow and sign-off, and each class gets its own margin:
   late one, so these paths read 50 to 65 ps better at sign-off after the tree.
   In run 16 the scan output ``scan_out[11]`` read -24.3 ps in the flow and
   +30.2 ps at sign-off, with the reference register at 461.6 ps early in the
-  flow and another at 546.2 ps late at sign-off.
+  flow and another at 546.2 ps late at sign-off. The flow could credit these
+  paths with the reference register's spread between its early and late
+  arrival when it reads the constraints, and the class's drift would then be
+  measured again before its margin moved; that has not been done (release
+  1.4 keeps the flow's reading and the margins of -21 and -49 ps), so each
+  stage's repair still spends cells on the difference.
 
 The stage's figure of a class is its worst setup slack over the three modes.
 ``scripts/check_margins.tcl`` compares each with its margin and prints
@@ -1249,8 +1296,11 @@ Run 32 is the release 1.1 build, runs 34 to 36 are trial layouts with the
 repair targets below (run record Stage repair targets and margins measured
 again), run 41 is the release 1.2 build (run record Column credit budget
 in the partition's flow), and run 42 the release 1.3 build (run record
-Routed slew repairs and the RC fit). The partition's run 32 layout is that
-of run 25, its run 42 layout that of run 41, and it has no run 36.
+Routed slew repairs and the RC fit). Run 43, the release 1.4 build (run
+record Hold buffer recovery, and release 1.4), reorders the scan chains and
+clocks the memories anew inside the clock tree stage. The partition's run 32
+layout is that of run 25, its run 42 layout that of run 41, and it has no
+run 36.
 
 .. list-table::
    :header-rows: 1
@@ -1260,30 +1310,30 @@ of run 25, its run 42 layout that of run 41, and it has no run 36.
      - Registers
      - Inputs
      - Outputs
-   * - ``column_pair`` placement, runs 32, 34, 35, 41
-     - -33.0, -37.8, -60.7, -46.0
-     - -22.4, -32.0, -32.5, -12.8
-     - -14.6, -6.2, -1.9, -25.1
+   * - ``column_pair`` placement, runs 32, 34, 35, 41, 43
+     - -33.0, -37.8, -60.7, -46.0, -54.9
+     - -22.4, -32.0, -32.5, -12.8, -11.3
+     - -14.6, -6.2, -1.9, -25.1, -25.4
    * - Clock tree
-     - +63.5, -45.9, -12.6, +4.4
-     - +11.3, +13.0, +9.9, +12.9
-     - +34.8, +20.3, +21.5, -13.4
+     - +63.5, -45.9, -12.6, +4.4, -21.8
+     - +11.3, +13.0, +9.9, +12.9, +8.7
+     - +34.8, +20.3, +21.5, -13.4, +1.0
    * - Routed repairs
-     - +23.7, +33.8, +26.9, +27.2
-     - -5.1, -0.4, -3.1, +0.6
-     - +35.5, +31.3, +27.3, +21.8
-   * - ``xbar_tile`` placement, runs 32, 34, 35, 36, 41, 42
-     - +187.7, -58.3, -79.7, -46.7, -66.3, -58.7
-     - -80.3, -107.8, -113.3, -114.9, -82.8, -53.8
-     - +8.5, -4.9, +6.4, +19.8, -1.8, -3.1
+     - +23.7, +33.8, +26.9, +27.2, +14.2
+     - -5.1, -0.4, -3.1, +0.6, +6.8
+     - +35.5, +31.3, +27.3, +21.8, +27.7
+   * - ``xbar_tile`` placement, runs 32, 34, 35, 36, 41, 42, 43
+     - +187.7, -58.3, -79.7, -46.7, -66.3, -58.7, -65.0
+     - -80.3, -107.8, -113.3, -114.9, -82.8, -53.8, -63.7
+     - +8.5, -4.9, +6.4, +19.8, -1.8, -3.1, -25.1
    * - Clock tree
-     - -23.6, -8.0, -32.4, -12.3, -39.6, -32.0
-     - -11.2, -8.9, -8.0, -9.6, -37.1, -8.1
-     - +59.7, +32.6, +57.5, +62.2, +45.9, +44.6
+     - -23.6, -8.0, -32.4, -12.3, -39.6, -32.0, -29.7
+     - -11.2, -8.9, -8.0, -9.6, -37.1, -8.1, -9.5
+     - +59.7, +32.6, +57.5, +62.2, +45.9, +44.6, +17.6
    * - Routed repairs
-     - +18.4, +22.3, +10.4, +42.8, +5.0, +4.1
-     - -7.2, -9.6, -4.2, -2.8, +1.2, +5.1
-     - +56.9, +56.4, +52.2, +56.4, +51.9, +49.9
+     - +18.4, +22.3, +10.4, +42.8, +5.0, +4.1, +11.0
+     - -7.2, -9.6, -4.2, -2.8, +1.2, +5.1, -10.1
+     - +56.9, +56.4, +52.2, +56.4, +51.9, +49.9, +59.2
 
 The drift of one class moves by up to 109 ps from layout to layout (the
 partition's clock tree register paths, +63.5 to -45.9 ps), as much as any
@@ -1296,8 +1346,8 @@ Margins
 A class's margin is its largest loss, rounded up to a whole ps. Where every
 run gained, the margin is the smallest gain taken as negative, rounded down,
 and the stage may then end below zero in that class. Placement and routed
-margins take the runs 16 to 22, 32 to 36, 41 and 42 together. Clock tree margins
-take runs 32 to 36, 41 and 42 only, because the clock tree stage of runs 16 to 22 had neither
+margins take the runs 16 to 22, 32 to 36 and 41 to 43 together. Clock tree margins
+take runs 32 to 36 and 41 to 43 only, because the clock tree stage of runs 16 to 22 had neither
 the flat insertion bound nor the present partition clock balance. Where a
 margin came out lower than before, the earlier figure came from that older
 tree (the partition's register paths: -61.2 ps in run 20, now at most
@@ -1307,13 +1357,18 @@ input paths, and its routed repairs gained less than before on three
 classes), and it meets the raised margins too. Run 42 raised two more: the
 top's routed repairs gained only 4.1 ps on register paths and 49.9 ps on
 output paths, so those margins went from -5 to -4 ps and from -51 to
--49 ps. Run 42 meets them.
+-49 ps. Run 42 meets them. Run 43 raised two more: its clock tree stage
+gained only 8.7 ps on the partition's input paths and 17.6 ps on the top's
+output paths, so those margins went from -9 to -8 ps and from -32 to -17 ps.
+Run 43 meets them (16.8 and 56.1 ps). It misses one margin that did not
+change: the top's placement input paths read 111.3 ps against 115 ps (run
+record Hold buffer recovery, and release 1.4).
 
 .. list-table::
    :header-rows: 1
    :widths: 28 12 12 12 12 12 12
 
-   * - Stage (ps), runs 16 to 22 / with runs 32 to 36 / with run 41 / with run 42
+   * - Stage (ps), runs 16 to 22 / with runs 32 to 36 / with run 41 / with run 42 / with run 43
      - ``column_pair`` registers
      - inputs
      - outputs
@@ -1321,26 +1376,26 @@ output paths, so those margins went from -5 to -4 ps and from -51 to
      - inputs
      - outputs
    * - Placement
-     - 59 / 61 / 61 / 61
-     - 35 / 35 / 35 / 35
-     - 34 / 34 / 34 / 34
-     - 30 / 80 / 80 / 80
-     - 85 / 115 / 115 / 115
-     - 31 / 31 / 31 / 31
+     - 59 / 61 / 61 / 61 / 61
+     - 35 / 35 / 35 / 35 / 35
+     - 34 / 34 / 34 / 34 / 34
+     - 30 / 80 / 80 / 80 / 80
+     - 85 / 115 / 115 / 115 / 115
+     - 31 / 31 / 31 / 31 / 31
    * - Clock tree
-     - 62 / 46 / 46 / 46
-     - 16 / -9 / -9 / -9
-     - -9 / -20 / 14 / 14
-     - 50 / 33 / 40 / 40
-     - 20 / 12 / 38 / 38
-     - -50 / -32 / -32 / -32
+     - 62 / 46 / 46 / 46 / 46
+     - 16 / -9 / -9 / -9 / -8
+     - -9 / -20 / 14 / 14 / 14
+     - 50 / 33 / 40 / 40 / 40
+     - 20 / 12 / 38 / 38 / 38
+     - -50 / -32 / -32 / -32 / -17
    * - Routed repairs
-     - -8 / -8 / -8 / -8
-     - 6 / 6 / 6 / 6
-     - -29 / -27 / -21 / -21
-     - -14 / -10 / -5 / -4
-     - 18 / 18 / 18 / 18
-     - -54 / -52 / -51 / -49
+     - -8 / -8 / -8 / -8 / -8
+     - 6 / 6 / 6 / 6 / 6
+     - -29 / -27 / -21 / -21 / -21
+     - -14 / -10 / -5 / -4 / -4
+     - 18 / 18 / 18 / 18 / 18
+     - -54 / -52 / -51 / -49 / -49
 
 Repair targets
 ^^^^^^^^^^^^^^
@@ -1535,6 +1590,20 @@ clock gate). Hold in flat timing across the hierarchy is the own check
 ``check-flat-timing`` (Verification): on run 25 it read 10.6 ps at FF
 inside a partition, the partition's own sign-off figure.
 
+Each stage repairs setup, then hold at both corners in one session. From run
+43 every stage logs the hold buffers before and after each repair and the
+setup slack and total negative slack that the hold repair leaves; in run 43
+no hold repair changed either, at any stage of either level. The router's
+setup repair ends with a hold pass of its own, so the placement stage adds
+hold buffers with ideal clocks (1,329 in the partition, on the memory
+inputs). From run 43 the clock tree step takes them all out before its
+repairs, and its hold repair adds what the built clock needs (in the
+partition 809 in place of 2,191 at that stage, trial 43e). With the reordered
+chains and the memories' new clock, sign-off's hold at FF is +6.8 ps in
+the partition and +5.1 ps at the top (run 43, both on row data inputs),
+against the flow's last +7.0 and +8.0 ps: the loss was 0.2 and 2.9 ps, and
+the 6 ps margin still leaves sign-off above zero.
+
 Protocol models
 ---------------
 
@@ -1726,14 +1795,15 @@ Status
 ------
 
 The protocol models have been run and pass. Both levels have been taken from
-synthesis to GDS at R = 1 and pass the sign-off command on one commit: run 42
-(``make signoff`` from an empty build folder on commit ad56a70, release 1.3)
-gave SIGNOFF PASS for the partition and for the top, with setup at +24.0 and
-+44.5 ps and hold at +10.2 and +9.0 ps, a flat clock insertion of 572.7 ps
-and a flat skew of 52.5 ps, and every stage class at its margin. One target
-that the command does not measure stays open: the RC fit of the 200 worst
-top nets (29 of 200 beyond 10%). Figures that rest on the SRAM views are
-estimates.
+synthesis to GDS at R = 1 and pass the sign-off command on one commit: run 43
+(``make signoff`` from an empty build folder on commit 5003ed4, release 1.4)
+gave SIGNOFF PASS for the partition and for the top, with setup at +25.5 and
++46.3 ps and hold at +6.8 and +5.1 ps, a flat clock insertion of 587.3 ps and
+a flat skew of 74.3 ps, with 1,998 and 8,882 hold buffers (7,371 and 13,127 in
+run 42). Two targets that the command does not measure are open: the RC fit
+of the 200 worst top nets (38 of 200 beyond 10%), and one stage class of the
+top, its placement's input paths (111.3 ps against a margin of 115 ps).
+Figures that rest on the SRAM views are estimates.
 
 RTL freeze is declared at commit d6148ac. Any later RTL change needs a reason
 from a report, a review or a failing test. The outline was set from the

@@ -553,3 +553,69 @@ the standard cell area.
      - 0
      - 5,529 and 7,756
      - 011_routed_slew_repairs
+   * - 43a
+     - scan chains ordered again after the tree (script of 1549f17 before its commit), from run 42's placement
+     - both
+     - sign-off slack and electrical: PASS; 9 of 9 margins each; RC fit not measured
+     - +21.0 and +19.2 (sign-off)
+     - 0
+     - +10.6 and +9.6
+     - 0
+     - 0
+     - 5,490 and 8,116
+     - 012_hold_recovery
+   * - 43b
+     - 43a and the memories' tree root buffers taken out, from run 42's placement
+     - both
+     - sign-off slack and electrical: PASS; 9 of 9 margins each; RC fit 29 of 200
+     - +21.2 and +64.1 (sign-off)
+     - 0
+     - +10.3 and +9.1
+     - 0
+     - 0
+     - 5,400 and 7,889
+     - 012_hold_recovery
+   * - 43c
+     - 43b with a BUFx12f memory clock buffer before the tree
+     - column_pair
+     - clock tree stage only: 6,039 hold buffers added there (1,959 in 43b), not kept
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 012_hold_recovery
+   * - 43d
+     - 1549f17 (43b and the memory clock buffer made BUFx12f after the tree), from run 42's placement
+     - both
+     - sign-off slack and electrical: PASS; 9 of 9 margins each; RC fit 31 of 200
+     - +19.0 and +30.4 (sign-off)
+     - 0
+     - +10.6 and +9.1
+     - 0
+     - 0
+     - 5,318 and 7,940
+     - 012_hold_recovery
+   * - 43e
+     - 5003ed4 (43d, each chain's last flip-flop kept last, placement's hold buffers taken out before the tree's repairs), from run 42's placement
+     - column_pair
+     - sign-off slack and electrical: PASS; 9 of 9 margins
+     - +25.5 (sign-off)
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 5,256
+     - 012_hold_recovery
+   * - 43
+     - 5003ed4, from an empty build folder (release 1.4)
+     - both
+     - SIGNOFF PASS at both levels, --release PASS at both levels; own checks pass but the RC fit (38 of 200) and the top's placement input margin (111.3 against 115 ps); 17 of 18 margins
+     - +25.5 and +46.3 (sign-off)
+     - 0
+     - +6.8 and +5.1
+     - 0
+     - 0
+     - 5,113 and 7,540
+     - 012_hold_recovery

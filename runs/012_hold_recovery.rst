@@ -358,7 +358,7 @@ stopped; see above). ``signoff run --release`` then ran on each level and
    SIGNOFF PASS xbar_tile: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
    figures: ... placed_cells=58350 cell_area_um2=7539.6 wire_length_um=1.6008e+06 power_mw=460.99
             setup_slack_ns=0.04625 hold_slack_ns=0.00509
-   --release: column_pair SIGNOFF PASS (29 passed), xbar_tile @@TOPREL@@
+   --release: column_pair SIGNOFF PASS (29 passed), xbar_tile SIGNOFF PASS (30 passed; drc in 5,633 s)
 
 The own checks on the same build (``make checks``):
 
@@ -427,10 +427,11 @@ What got worse, and why as far as known:
   the top was placed anew. The placement's setup repair aims at 85 ps, the
   register class's margin and a little more, so the input class is not
   aimed at and ends where the placement leaves it. Sign-off's input class is
-  +47.6 ps. The margin stays (it is never lowered to pass a run); the next
-  step is to aim the top's placement repair at the input class's margin.
+  +47.6 ps. The margin stays (it is never lowered to pass a run). Trial 43f
+  (below) aimed the top's placement repair at 120 ps and met all nine
+  classes; it came after run 43 had started and is not in release 1.4.
 - The RC fit: 38 of 200 (29 in run 42 and in trial 43b, 31 in trial 43d, which
-  were placed on run 42's partition views). The worst misses of run 43 are
+  were placed on run 42's partition views; 39 in trial 43f, placed on run 43's). The worst misses of run 43 are
   the top memories' write address nets, each a NAND2x1 driving the
   ``waddr_in`` pins of a row's two memories (estimated 26 to 29% above the
   extraction), and chains of repair buffers; none is a scan link. The new
@@ -482,3 +483,28 @@ reading of those paths in the flow asked for them. Its cause was not traced
 in this release; run 42 had no such group, and in run 43 no partition's
 clock pin got delay buffers at the tree stage (the partitions' inputs had
 more slack than their outputs), where in run 42 three did.
+
+Trial 43f: the top's placement aimed at its input margin
+---------------------------------------------------------
+
+Trial 43f starts from run 43's top floorplan and partition views, with the
+top's placement repair aimed at 120 ps instead of 85 ps (``setup_targets``
+in ``flow/config/xbar_tile.tcl``; no other change), and runs the later
+stages, ``signoff run --only slack,electrical`` and the margins check:
+
+.. code-block:: text
+
+   place: setup registers 125.0 ps, target 120 ps, met
+   place: setup inputs 143.6 ps, target 120 ps, met
+   place: setup outputs 97.6 ps, target 120 ps, short by 22.4 ps (col_data[1010])
+   check_margins: 3_place inputs wns 143.6 ps, margin 115 ps, sign-off 46.5 ps, drift -97.1 ps, PASS
+   check_margins: PASS (9 of 9)
+   sign-off slack and electrical: setup +30.7 ps, hold +9.6 ps
+   placed cells 56,779; hold buffers: memory inputs 2,769, other functional 5,250, shift 201
+   check_rc_fit: 39 of 200 nets beyond 10.0% (mean 6.3%, worst -25.2%)
+
+It meets every stage margin, with fewer placed cells and hold buffers than
+run 43's top (58,350 and 8,882), and less setup at sign-off (+30.7 against
++46.3 ps). It was run after run 43 had started, so release 1.4 does not
+carry it; it is the change that the next build of the top should take, after
+a full sign-off of its own.

@@ -619,3 +619,14 @@ the standard cell area.
      - 0
      - 5,113 and 7,540
      - 012_hold_recovery
+   * - 43f
+     - 5003ed4 with the top's placement repair aimed at 120 ps, from run 43's top floorplan and partition views
+     - xbar_tile
+     - sign-off slack and electrical: PASS; 9 of 9 margins; RC fit 39 of 200; not in release 1.4
+     - +30.7 (sign-off)
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 7,742
+     - 012_hold_recovery

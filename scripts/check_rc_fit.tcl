@@ -181,7 +181,13 @@ foreach item [lrange $by_error 0 9] {
 }
 puts [format "check_rc_fit: %d worst nets from %.1f to %.1f ps, mean error %.1f%%, worst %+.1f%%" \
   $net_count [lindex $worst end 1] [lindex $worst 0 1] [expr {$sum / $net_count}] [lindex $by_error 0 3]]
-puts "check_rc_fit: $over of $net_count nets beyond $max_error_pct%"
+set high 0
+foreach item $errors {
+  if {[lindex $item 3] > $max_error_pct} {
+    incr high
+  }
+}
+puts "check_rc_fit: $over of $net_count nets beyond $max_error_pct%, [expr {$over - $high}] estimated faster than extracted and $high slower"
 if {$over > 0} {
   puts "check_rc_fit: FAIL"
   exit 1

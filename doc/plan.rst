@@ -1404,14 +1404,19 @@ Each stage's setup repair aims at the largest margin of its classes, so that
 the stage meets its margins by its own work (``setup_targets`` in each level's
 settings; global routing aims at the routed target). The repair has one
 target for all paths, so the classes with a lower margin end with more in
-hand. Two exceptions were measured at the top:
+hand. At the top:
 
-- Placement aims at 85 ps, above its register margin of 80 ps and below its
-  input margin of 115 ps. Its worst input paths are the column credits, port
-  wires into the partitions' pins whose slack the port budgets set: 116.4 ps
-  at targets of 85 and 108 ps alike. Aimed at 108 ps, the routed input paths
-  ended 11 to 14 ps lower (runs 35 and 36).
-- The clock tree aims at 50 ps, above its margins. Aimed at 24 ps (run 35),
+- Placement aims at 120 ps, above its input margin of 115 ps. Up to run 43
+  it aimed at 85 ps, above its register margin of 80 ps, because its worst
+  input paths, the column credits, are port wires into the partitions' pins
+  whose slack the port budgets set (116.4 ps at targets of 85 and 108 ps
+  alike in runs 34 to 36). Run 43 placed the top anew on new partition
+  views and the class read 111.3 ps, 3.7 ps under its margin. Aimed at
+  120 ps on the same views (trial 43f), placement read the inputs at
+  143.6 ps, every stage margin held, and the top ended with fewer placed
+  cells (56,779 against 58,350) and less setup at sign-off (+30.7 against
+  +46.3 ps). Run 44 builds it.
+- The clock tree is the one exception: it aims at 50 ps, above its margins. Aimed at 24 ps (run 35),
   global routing read -152.3 ps after its repair and the routed repairs
   ended 24 ps short of their target, against -25.0 ps and 11 ps at 50 ps
   (run 34).

@@ -189,12 +189,14 @@ set hold_margin 6
 # checks clean (trials 42a and 42b).
 set slew_margin 40
 set eco_slew_margin 20
-# Setup repairs aim at the largest margin of the stage's path classes, with two exceptions (doc: Cell mix and stage
-# margins). Placement aims at 85 ps, above the register paths' margin of 80 ps, because its input paths are port
-# wires into the partitions whose slack the budgets set (116.4 ps in runs 34 to 36, with targets of 85 and 108 ps).
-# The clock tree aims at 50 ps, above its margins, because at 24 ps the routed repairs ended 24 ps short of their
-# target (run 35) against 11 ps at 50 ps (run 34). Global routing aims at the routed target.
-set setup_targets {3_place 85 4_cts 50 routed 18}
+# Setup repairs aim at the largest margin of the stage's path classes, with one exception (doc: Cell mix and stage
+# margins). Placement aims at 120 ps, above the input paths' margin of 115 ps: at 85 ps, the register paths' margin
+# and a little more, the input class was left where placement put it, 116.4 ps in runs 34 to 36 but 111.3 ps in
+# run 43, placed anew on new partition views. Aimed at 120 ps on run 43's views (trial 43f), the class read 143.6 ps,
+# every stage margin held, and the top ended with 1,571 fewer placed cells. The clock tree aims at 50 ps, above its
+# margins, because at 24 ps the routed repairs ended 24 ps short of their target (run 35) against 11 ps at 50 ps
+# (run 34). Global routing aims at the routed target.
+set setup_targets {3_place 120 4_cts 50 routed 18}
 # The threshold swaps on the routed database aim 13 ps beyond the routed target: the flow's reading of the clocked
 # inputs exceeded sign-off's by 13 ps in run 30 (15.3 against 2.2 ps after swaps aimed at 15 ps). With both
 # corners in one session the flow counts the port budgets from one register for both; sign-off, one corner at a

@@ -1,4 +1,6 @@
 # Layer RC fit check
+#
+# Environment (each optional): BUILD, DB, SPEF, TECH, RC, SDC; RC_LIST, a file for the list of the judged nets.
 
 set net_count 200
 set max_error_pct 10.0
@@ -167,6 +169,37 @@ foreach item $worst {
     incr over
   }
   lappend errors [list $name $delay $estimate $error [expr {abs($error)}]]
+}
+
+# List the judged nets where RC_LIST names a file: net, extracted and estimated stage delay (ps), error (%),
+# driving cell and its master, load count, routed wire length (um) and first load
+if {[info exists ::env(RC_LIST)]} {
+  set channel [open $::env(RC_LIST) w]
+  foreach item $errors {
+    lassign $item name delay estimate error
+    set net [$block findNet $name]
+    set driver "-"
+    set loads {}
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver "[[$pin getInst] getName]\t[[[$pin getInst] getMaster] getName]"
+      } else {
+        lappend loads "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+      }
+    }
+    foreach port [$net getBTerms] {
+      lappend loads [$port getName]
+    }
+    set length 0.0
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      set length [expr {[$wire getLength] / double([$block getDbUnitsPerMicron])}]
+    }
+    puts $channel [format "%s\t%.1f\t%.1f\t%+.1f\t%s\t%d\t%.1f\t%s" $name $delay $estimate $error $driver \
+      [llength $loads] $length [lindex $loads 0]]
+  }
+  close $channel
+  puts "check_rc_fit: listed the judged nets in $::env(RC_LIST)"
 }
 
 # Report the fit

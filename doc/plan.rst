@@ -1213,18 +1213,32 @@ the flow and sign-off, and each class gets its own margin:
 - paths from input ports, whose budget counts from the clock arrival at a
   reference register (``at_mean_arrival``); both timers take the late arrival
   there, but they choose the register from different sets, so the drift
-  after routing ran from -17.9 to +2.0 ps;
+  after routing ran from -17.9 to +2.0 ps. The flow's stages find the
+  register when they read the constraints, as each opens its database
+  without parasitics, so the register is the one nearest the mean of the
+  tree's cell delays, and a stage's own parasitics can move it off the mean:
+  at run 43's global route it was clocked 37 ps after the mean at FF, which
+  made every output's hold 37 ps harder there and put 695 hold buffers on
+  paths that sign-off holds by over 100 ps. Reading the constraints again on
+  each stage's parasitics (trials 44a and 44b, run record The budgets'
+  reference register, and release 1.5) removed those but cost more on the row inputs, 992
+  hold buffers over the tile, and was not adopted;
 - paths to output ports, whose budget also counts from a reference register.
   For setup the flow's timer takes the early arrival there and sign-off's the
   late one, so these paths read 50 to 65 ps better at sign-off after the tree.
   In run 16 the scan output ``scan_out[11]`` read -24.3 ps in the flow and
   +30.2 ps at sign-off, with the reference register at 461.6 ps early in the
-  flow and another at 546.2 ps late at sign-off. The flow could credit these
-  paths with the reference register's spread between its early and late
-  arrival when it reads the constraints, and the class's drift would then be
-  measured again before its margin moved; that has not been done (release
-  1.4 keeps the flow's reading and the margins of -21 and -49 ps), so each
-  stage's repair still spends cells on the difference.
+  flow and another at 546.2 ps late at sign-off. The flow cannot credit
+  these paths in its constraints: its timer also gives each path a
+  reconvergence credit for the clock path that the launch shares with the
+  reference register (11.7 ps on ``col_data[5]`` and 26.5 ps on
+  ``col_data[61]`` in run 43's routed top, against a spread of 76.2 ps
+  between the register's early and late arrival at SS), and an output delay
+  is one value a port, so a credit that is safe for the paths sharing most
+  of the register's branch leaves most of the drift on the others. The
+  output classes therefore keep their own margins (-21 and -49 ps after the
+  routed repairs), and each stage's repair still spends cells on the
+  difference.
 
 The stage's figure of a class is its worst setup slack over the three modes.
 ``scripts/check_margins.tcl`` compares each with its margin and prints
@@ -1322,18 +1336,18 @@ run 36.
      - +23.7, +33.8, +26.9, +27.2, +14.2
      - -5.1, -0.4, -3.1, +0.6, +6.8
      - +35.5, +31.3, +27.3, +21.8, +27.7
-   * - ``xbar_tile`` placement, runs 32, 34, 35, 36, 41, 42, 43
-     - +187.7, -58.3, -79.7, -46.7, -66.3, -58.7, -65.0
-     - -80.3, -107.8, -113.3, -114.9, -82.8, -53.8, -63.7
-     - +8.5, -4.9, +6.4, +19.8, -1.8, -3.1, -25.1
+   * - ``xbar_tile`` placement, runs 32, 34, 35, 36, 41, 42, 43, 44
+     - +187.7, -58.3, -79.7, -46.7, -66.3, -58.7, -65.0, -94.3
+     - -80.3, -107.8, -113.3, -114.9, -82.8, -53.8, -63.7, -97.1
+     - +8.5, -4.9, +6.4, +19.8, -1.8, -3.1, -25.1, -10.6
    * - Clock tree
-     - -23.6, -8.0, -32.4, -12.3, -39.6, -32.0, -29.7
-     - -11.2, -8.9, -8.0, -9.6, -37.1, -8.1, -9.5
-     - +59.7, +32.6, +57.5, +62.2, +45.9, +44.6, +17.6
+     - -23.6, -8.0, -32.4, -12.3, -39.6, -32.0, -29.7, -33.9
+     - -11.2, -8.9, -8.0, -9.6, -37.1, -8.1, -9.5, -25.6
+     - +59.7, +32.6, +57.5, +62.2, +45.9, +44.6, +17.6, +55.3
    * - Routed repairs
-     - +18.4, +22.3, +10.4, +42.8, +5.0, +4.1, +11.0
-     - -7.2, -9.6, -4.2, -2.8, +1.2, +5.1, -10.1
-     - +56.9, +56.4, +52.2, +56.4, +51.9, +49.9, +59.2
+     - +18.4, +22.3, +10.4, +42.8, +5.0, +4.1, +11.0, +9.0
+     - -7.2, -9.6, -4.2, -2.8, +1.2, +5.1, -10.1, +6.4
+     - +56.9, +56.4, +52.2, +56.4, +51.9, +49.9, +59.2, +56.4
 
 The drift of one class moves by up to 109 ps from layout to layout (the
 partition's clock tree register paths, +63.5 to -45.9 ps), as much as any
@@ -1346,8 +1360,8 @@ Margins
 A class's margin is its largest loss, rounded up to a whole ps. Where every
 run gained, the margin is the smallest gain taken as negative, rounded down,
 and the stage may then end below zero in that class. Placement and routed
-margins take the runs 16 to 22, 32 to 36 and 41 to 43 together. Clock tree margins
-take runs 32 to 36 and 41 to 43 only, because the clock tree stage of runs 16 to 22 had neither
+margins take the runs 16 to 22, 32 to 36 and 41 to 44 together. Clock tree margins
+take runs 32 to 36 and 41 to 44 only, because the clock tree stage of runs 16 to 22 had neither
 the flat insertion bound nor the present partition clock balance. Where a
 margin came out lower than before, the earlier figure came from that older
 tree (the partition's register paths: -61.2 ps in run 20, now at most
@@ -1362,13 +1376,18 @@ gained only 8.7 ps on the partition's input paths and 17.6 ps on the top's
 output paths, so those margins went from -9 to -8 ps and from -32 to -17 ps.
 Run 43 meets them (16.8 and 56.1 ps). It misses one margin that did not
 change: the top's placement input paths read 111.3 ps against 115 ps (run
-record Hold buffer recovery, and release 1.4).
+record Hold buffer recovery, and release 1.4). Run 44 (release 1.5) repeats
+run 43's partition exactly, so the partition's drift table does not change.
+Its top, placed with the repair aimed at 120 ps, lost 94.3 ps on the placed
+register paths, more than any run before (79.7 ps in run 35), so that
+margin went from 80 to 95 ps after the run; run 44 meets it (125.0 ps) and
+every other margin.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 12 12 12 12 12 12
 
-   * - Stage (ps), runs 16 to 22 / with runs 32 to 36 / with run 41 / with run 42 / with run 43
+   * - Stage (ps), runs 16 to 22 / with runs 32 to 36 / with run 41 / with run 42 / with run 43 / with run 44
      - ``column_pair`` registers
      - inputs
      - outputs
@@ -1376,26 +1395,26 @@ record Hold buffer recovery, and release 1.4).
      - inputs
      - outputs
    * - Placement
-     - 59 / 61 / 61 / 61 / 61
-     - 35 / 35 / 35 / 35 / 35
-     - 34 / 34 / 34 / 34 / 34
-     - 30 / 80 / 80 / 80 / 80
-     - 85 / 115 / 115 / 115 / 115
-     - 31 / 31 / 31 / 31 / 31
+     - 59 / 61 / 61 / 61 / 61 / 61
+     - 35 / 35 / 35 / 35 / 35 / 35
+     - 34 / 34 / 34 / 34 / 34 / 34
+     - 30 / 80 / 80 / 80 / 80 / 95
+     - 85 / 115 / 115 / 115 / 115 / 115
+     - 31 / 31 / 31 / 31 / 31 / 31
    * - Clock tree
-     - 62 / 46 / 46 / 46 / 46
-     - 16 / -9 / -9 / -9 / -8
-     - -9 / -20 / 14 / 14 / 14
-     - 50 / 33 / 40 / 40 / 40
-     - 20 / 12 / 38 / 38 / 38
-     - -50 / -32 / -32 / -32 / -17
+     - 62 / 46 / 46 / 46 / 46 / 46
+     - 16 / -9 / -9 / -9 / -8 / -8
+     - -9 / -20 / 14 / 14 / 14 / 14
+     - 50 / 33 / 40 / 40 / 40 / 40
+     - 20 / 12 / 38 / 38 / 38 / 38
+     - -50 / -32 / -32 / -32 / -17 / -17
    * - Routed repairs
-     - -8 / -8 / -8 / -8 / -8
-     - 6 / 6 / 6 / 6 / 6
-     - -29 / -27 / -21 / -21 / -21
-     - -14 / -10 / -5 / -4 / -4
-     - 18 / 18 / 18 / 18 / 18
-     - -54 / -52 / -51 / -49 / -49
+     - -8 / -8 / -8 / -8 / -8 / -8
+     - 6 / 6 / 6 / 6 / 6 / 6
+     - -29 / -27 / -21 / -21 / -21 / -21
+     - -14 / -10 / -5 / -4 / -4 / -4
+     - 18 / 18 / 18 / 18 / 18 / 18
+     - -54 / -52 / -51 / -49 / -49 / -49
 
 Repair targets
 ^^^^^^^^^^^^^^

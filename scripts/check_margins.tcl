@@ -9,8 +9,8 @@ package require json
 # paths to output ports. A class's margin is the largest loss of its worst slack from the end of the stage to
 # sign-off over the runs that measured it, rounded up; where every run gained, it is the smallest gain taken as
 # negative. A stage whose every class ends at or above its margin leaves sign-off with positive slack. Routing is
-# judged after the routed repairs. The placement and routed figures come from runs 16 to 22, 32 to 36 and 41 to 43,
-# the clock tree figures from runs 32 to 36 and 41 to 43 only, because the clock tree stage changed after run 22
+# judged after the routed repairs. The placement and routed figures come from runs 16 to 22, 32 to 36 and 41 to 44,
+# the clock tree figures from runs 32 to 36 and 41 to 44 only, because the clock tree stage changed after run 22
 # (runs/README.rst). The plan derives them (Cell mix and stage margins).
 set margins_ps {
   column_pair {
@@ -19,7 +19,7 @@ set margins_ps {
     7_eco {registers -8 inputs 6 outputs -21}
   }
   xbar_tile {
-    3_place {registers 80 inputs 115 outputs 31}
+    3_place {registers 95 inputs 115 outputs 31}
     4_cts {registers 40 inputs 38 outputs -17}
     7_eco {registers -4 inputs 18 outputs -49}
   }

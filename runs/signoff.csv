@@ -27,16 +27,16 @@ xbar_tile,bench_throughput_pct,100
 xbar_tile,bench_workload_end_ns,1891.1
 xbar_tile,bench_workload_start_ns,233.1
 xbar_tile,bench_zero_load_latency_cycles,9
-xbar_tile,cell_area_um2,7539.61
+xbar_tile,cell_area_um2,7413.48
 xbar_tile,core_area_um2,372474
 xbar_tile,die_area_um2,377914
 xbar_tile,excepted_endpoints,12914
 xbar_tile,exceptions,8
-xbar_tile,hold_slack_ns,0.00509
+xbar_tile,hold_slack_ns,0.009571
 xbar_tile,max_delays_ns,0.94118
 xbar_tile,period_ns,0.94118
-xbar_tile,power_mw,460.988
-xbar_tile,setup_slack_ns,0.04625
+xbar_tile,power_mw,461.071
+xbar_tile,setup_slack_ns,0.030722
 xbar_tile,synth_cells,31755
 xbar_tile,timed_endpoints,78127
-xbar_tile,wire_length_um,1.60082e+06
+xbar_tile,wire_length_um,1.61979e+06

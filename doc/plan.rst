@@ -731,11 +731,13 @@ memories' hold in functional and capture mode, and one that reaches any other
 data pin serves functional and capture paths. A buffer whose paths end at
 both kinds is counted apart.
 
-Run 43 (release 1.4) placed 32,821 cells in the partition and
-58,350 at the top, of which 1,998 and 8,882 are hold
-buffers (run 42: 38,042 and 61,695, with 7,371 and 13,127). The README gives
-its table by class, and the run record Hold buffer recovery, and release 1.4
-the hold buffers by endpoint group.
+Run 44 (release 1.5) placed 32,821 cells in the partition and
+56,779 at the top, of which 1,998 and 8,220 are hold
+buffers (run 42: 38,042 and 61,695, with 7,371 and 13,127; run 43: the same
+partition and 58,350 at the top, with 8,882). The README gives
+its table by class, and the run records Hold buffer recovery, and release 1.4
+and The budgets' reference register, and release 1.5 the hold buffers by
+endpoint group.
 
 Until run 42, hold buffers were the largest addition, about a quarter of the placed cells at
 both levels. Shift paths take 29% of them in the partition and 37% at the top,
@@ -1218,8 +1220,10 @@ the flow and sign-off, and each class gets its own margin:
   without parasitics, so the register is the one nearest the mean of the
   tree's cell delays, and a stage's own parasitics can move it off the mean:
   at run 43's global route it was clocked 37 ps after the mean at FF, which
-  made every output's hold 37 ps harder there and put 695 hold buffers on
-  paths that sign-off holds by over 100 ps. Reading the constraints again on
+  made every output's hold 37 ps harder there; with the global route's hold
+  repair, which goes on buffering after its worst endpoint has passed the
+  margin, that put 695 hold buffers on paths that sign-off holds by over
+  100 ps. Reading the constraints again on
   each stage's parasitics (trials 44a and 44b, run record The budgets'
   reference register, and release 1.5) removed those but cost more on the row inputs, 992
   hold buffers over the tile, and was not adopted;
@@ -1626,7 +1630,8 @@ partition 809 in place of 2,191 at that stage, trial 43e). With the reordered
 chains and the memories' new clock, sign-off's hold at FF is +6.8 ps in
 the partition and +5.1 ps at the top (run 43, both on row data inputs),
 against the flow's last +7.0 and +8.0 ps: the loss was 0.2 and 2.9 ps, and
-the 6 ps margin still leaves sign-off above zero.
+the 6 ps margin still leaves sign-off above zero. Run 44's top ended at
++9.7 ps in the flow and +9.6 ps at sign-off (a loss of 0.1 ps).
 
 Protocol models
 ---------------
@@ -1819,15 +1824,14 @@ Status
 ------
 
 The protocol models have been run and pass. Both levels have been taken from
-synthesis to GDS at R = 1 and pass the sign-off command on one commit: run 43
-(``make signoff`` from an empty build folder on commit 5003ed4, release 1.4)
+synthesis to GDS at R = 1 and pass the sign-off command on one commit: run 44
+(``make signoff`` from an empty build folder on commit 710899a, release 1.5)
 gave SIGNOFF PASS for the partition and for the top, with setup at +25.5 and
-+46.3 ps and hold at +6.8 and +5.1 ps, a flat clock insertion of 587.3 ps and
-a flat skew of 74.3 ps, with 1,998 and 8,882 hold buffers (7,371 and 13,127 in
-run 42). Two targets that the command does not measure are open: the RC fit
-of the 200 worst top nets (38 of 200 beyond 10%), and one stage class of the
-top, its placement's input paths (111.3 ps against a margin of 115 ps).
-Figures that rest on the SRAM views are estimates.
++30.7 ps and hold at +6.8 and +9.6 ps, a flat clock insertion of 572.9 ps and
+a flat skew of 53.7 ps, with 1,998 and 8,220 hold buffers (7,371 and 13,127 in
+run 42), and every stage margin met. One target that the command does not
+measure is open: the RC fit of the 200 worst top nets (39 of 200 beyond
+10%). Figures that rest on the SRAM views are estimates.
 
 RTL freeze is declared at commit d6148ac. Any later RTL change needs a reason
 from a report, a review or a failing test. The outline was set from the

@@ -630,3 +630,36 @@ the standard cell area.
      - 0
      - 7,742
      - 012_hold_recovery
+   * - 44a
+     - 710899a with the constraints read again on each stage's parasitics, from trial 43f's top placement and run 43's partition views
+     - xbar_tile
+     - sign-off slack and electrical: PASS; 9 of 9 margins; 8,456 hold buffers (8,220 in trial 43f); not adopted
+     - +32.3 (sign-off)
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 7,772
+     - 013_budget_reference
+   * - 44b
+     - 710899a with the constraints read again on each stage's parasitics, from run 43's partition placement
+     - column_pair
+     - sign-off slack and electrical: PASS; 9 of 9 margins; 2,187 hold buffers (1,998 in run 43); not adopted
+     - +26.1 (sign-off)
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 5,272
+     - 013_budget_reference
+   * - 44
+     - 710899a, from an empty build folder (release 1.5)
+     - both
+     - SIGNOFF PASS at both levels, --release PASS at both levels; own checks pass but the RC fit (39 of 200); 18 of 18 margins
+     - +25.5 and +30.7 (sign-off)
+     - 0
+     - +6.8 and +9.6
+     - 0
+     - 0
+     - 5,113 and 7,413
+     - 013_budget_reference

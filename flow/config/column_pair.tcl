@@ -84,10 +84,9 @@ set setup_targets {3_place 61 4_cts 46 routed 6}
 # so that the routed repair (target 6 ps) leaves them at least 100 ps in sign-off's reading, and the top gains the
 # difference. Sign-off and the stage slack runs keep the SDC's 400 ps.
 set flow_input_budgets {{col_credit[*]} 500}
-# Hold repairs aim at 9 ps where an endpoint misses it, 2.5 times the largest loss measured from the flow's last
-# hold slack to sign-off's at FF: 3.6 ps at the top in trial 44c, the first layout whose hold repair padded no
-# endpoint that met its margin (2.4 ps in the partition before, with a margin of 6 ps).
-set hold_margin 9
+# Hold repairs keep 6 ps in hand, 2.5 times the largest loss measured from the flow's last hold slack to
+# sign-off's at FF (2.4 ps in the partition).
+set hold_margin 6
 # Scan shift paths need a hold buffer at almost every flop, beyond the default cap of 20% of the cells.
 set hold_buffer_percent 60
 

@@ -174,10 +174,9 @@ set partition_skew_step 16
 # 160 um took 49 ps routed against 22 ps placed); the margin covers the largest rise.
 set partition_insertion_limit 595
 set partition_insertion_margin 15
-# Hold repairs aim at 9 ps where an endpoint misses it, 2.5 times the largest loss measured from the flow's last
-# hold slack to sign-off's at FF: 3.6 ps at the top in trial 44c, the first layout whose hold repair padded no
-# endpoint that met its margin (2.4 ps in the partition before, with a margin of 6 ps).
-set hold_margin 9
+# Hold repairs keep 6 ps in hand, 2.5 times the largest loss measured from the flow's last hold slack to
+# sign-off's at FF (2.4 ps in the partition).
+set hold_margin 6
 # The clocked data inputs keep no more hold than the other paths. An extra 15 ps on them (set after run 7) left
 # sign-off's hold at FF on these inputs at 43.2, 31.5 and 35.6 ps in runs 25, 26 and 28, while each picosecond of
 # hold at FF costs about 2.5 ps of setup at SS on the same path: in run 28 the hold buffers of row_data[491] took

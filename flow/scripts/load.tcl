@@ -180,16 +180,12 @@ proc hold_buffer_count {} {
 # Repair hold after setup, and log what it added and what it did to setup
 # Each stage repairs setup first; the log shows the hold buffers before and after each repair and the setup slack
 # and total negative slack that the hold repair leaves, so that a hold repair that undoes setup repair shows.
-# The hold repair takes the router's own options from a hook (tools/pnr/hold_options.tcl): it repairs only the
-# endpoints that miss the margin and pads none that meet it.
 proc repair_hold {stage} {
   global hold_margin hold_buffer_percent
-  set ::hold_repair_options {}
-  run_hook hold_options
   set before [hold_buffer_count]
   set wns [expr {[sta::worst_slack_cmd max] * 1e12}]
   set tns [expr {[sta::total_negative_slack_cmd max] * 1e12}]
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent {*}$::hold_repair_options
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
   set after [hold_buffer_count]
   puts [format "%s: hold repair, %d hold buffers before and %d after, setup wns %.1f to %.1f ps, tns %.1f to %.1f ps" \
     $stage $before $after $wns [expr {[sta::worst_slack_cmd max] * 1e12}] $tns \

@@ -1631,7 +1631,17 @@ chains and the memories' new clock, sign-off's hold at FF is +6.8 ps in
 the partition and +5.1 ps at the top (run 43, both on row data inputs),
 against the flow's last +7.0 and +8.0 ps: the loss was 0.2 and 2.9 ps, and
 the 6 ps margin still leaves sign-off above zero. Run 44's top ended at
-+9.7 ps in the flow and +9.6 ps at sign-off (a loss of 0.1 ps).
++9.7 ps in the flow and +9.6 ps at sign-off (a loss of 0.1 ps). The
+router's hold repair also pads endpoints that meet the margin narrowly: at
+run 43's top global route it added 1,110 of its 1,786 buffers after its
+worst endpoint had passed the margin. Repaired only where an endpoint misses
+the margin (trials 44c to 44f), the partition kept 736 to 816 of its 1,998
+hold buffers, and the top lost 3.6 ps from the flow to sign-off, so such a
+flow needs a margin of 9 ps. Run 45 built it at both levels and failed the
+partition's static drop (0.642% on VSS against 0.6%) and the top's hold on
+183 row data inputs (-9.5 ps at FF, +9.1 ps in the flow), so the flow keeps
+the padding for now (run record The budgets' reference register, and release
+1.5).
 
 Protocol models
 ---------------

@@ -128,6 +128,49 @@ open, and this record and the plan (Stage margins) say where that leaves the
 port paths. In run 44, built from trial 43f's placement, the output ports
 take no hold buffers.
 
+Trials 44c to 44f: hold repair only where an endpoint misses the margin
+-------------------------------------------------------------------------
+
+The global route stage's hold repair above went on for 18 passes after its
+worst endpoint had passed the margin. The router's hold repair has an option
+that repairs only the endpoints that miss the margin and pads none that meet
+it (``tools/pnr/hold_options.tcl`` names it). Trials 44c (top) and 44d
+(partition) ran it from the same starting points as trials 44a and 44b, with
+the hold margin of 6 ps; trials 44e and 44f did the same with a margin of
+9 ps. Each ran ``signoff run --only slack,electrical`` and the margins
+check; cells are counted by ``scripts/count_cells.tcl`` on the final
+databases (4 threads, so the figures are close to, not equal to, an 8-thread
+run).
+
+.. code-block:: text
+
+                                  top                            partition
+                                  43f      44c      44e          run 43   44d      44f
+   hold margin (ps)               6        6        9            6        6        9
+   pads ends that meet it         yes      no       no           yes      no       no
+   hold buffers after the tree    6,433    6,387    -            809      462      -
+   hold buffers, final            8,220    6,512    6,653        1,998    736      816
+     memory inputs                2,769    1,994    2,100          128      0        2
+     other functional, capture    5,250    4,432    4,448        1,633    650      675
+     shift (and both)               201       86      105          237     86      139
+   design repair                 10,900   12,623   12,672        5,580    5,565    5,605
+   setup repair                   2,527    1,736    2,156        2,341    2,142    2,109
+   placed cells                  56,779   56,026   56,637       32,821   31,332   31,433
+   flow's last hold (ps)           +9.7     +6.5     +9.1         +7.0     +6.1     +9.1
+   sign-off hold (ps)              +9.6     +2.9     +8.5         +6.8     +5.1     +8.0
+   sign-off setup (ps)            +30.7    +36.3    +40.7        +25.5    +18.2    +20.5
+   stage margins                  9 of 9   9 of 9   9 of 9       9 of 9   9 of 9   9 of 9
+
+Without the padding the partition keeps 736 of its 1,998 hold buffers and
+the top 6,512 of 8,220. At the top part of the saving comes back as design
+repair (1,723 more cells), most likely because some hold buffers had also
+served as repeaters on long nets; this was not traced net by net. The top
+lost 3.6 ps from the flow's last hold slack to sign-off's in trial 44c, more
+than the 2.4 ps that had set the margin of 6 ps (2.5 times the largest
+loss), so the margin goes to 9 ps at both levels; at 9 ps the tile would
+place 182,369 cells and 9,917 hold buffers, against run 44's 188,063 and
+16,212. Run 45 built it, and is not a release (below).
+
 Output budgets in the flow
 --------------------------
 
@@ -257,6 +300,58 @@ views, 38 and 39 on run 43's. Nothing in run 44 changed the wires or the
 table; the figure stays open in signoff/pending with the attempts, and the
 two untried remedies there (spacing rules on the long nets, a table fitted on
 the global routes) were not tried in this release.
+
+Run 45: the hold repair change at both levels, failed
+-----------------------------------------------------
+
+``make -j2 signoff THREADS=8 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record`` from an
+empty build folder on commit 59fae94, which made the stages repair hold only
+at the endpoints that miss the margin, with the margin at 9 ps (trials 44e
+and 44f). It ran in a clone of its own, so sign-off's lock check had no lock
+to compare there (not applicable in its report).
+
+The partition repeated trial 44f: 31,433 placed cells, 816 hold buffers,
+workload power 78.41 mW, sign-off setup +20.5 ps and hold +8.0 ps. Sign-off
+failed it on one check, the static drop:
+
+.. code-block:: text
+
+   SIGNOFF FAIL column_pair (not signed off): 26 passed; failed: ir
+   drop/VDD | 0.558 % (at most 0.6), 3.91 mV at clock_driver_8 (113.886, 382.05)
+   drop/VSS | 0.64186 % (at most 0.6), 4.49 mV at clock_driver_8 (113.886, 381.78)
+   run 44:  0.447 % and 0.515 % at the same buffer
+
+The worst point is the same BUFx12f memory clock buffer at the east end of
+the top row, at the same place, drawing the same power (22.6 uW). The cells
+within 10 um of it draw 75.5 uW against 76.4 uW in run 44, and the top row
+40.4 against 39.6 uW, yet the drop there rose from 3.61 to 4.49 mV. What
+raised it was not found: the grid and the buffer are the same, and the
+partition's total current is within 0.2% of run 44's.
+
+With the partition failed, the make stopped before the top's sign-off; the
+top's layout had finished. Placed anew on the new partition views, it took
+9,219 hold buffers (8,220 in run 44 and 6,653 in trial 44e, on run 43's
+views): row bus repeaters 1,422 (23 in run 44), memory inputs 3,016, register
+file 189, row inputs 4,286. The global route's hold repair added 1,656 of
+them, with setup at -22.1 ps at that stage; why the row bus repeaters took so
+many on this placement was not traced. Its sign-off slack run
+(``signoff run --only slack,electrical``) read setup +46.7 ps and hold
+-9.5 ps at FF: 183 row data inputs miss hold (worst ``row_data[798]`` into
+``g_row[6].u_input.flit[30]``), where the flow's last reading was +9.1 ps.
+The row inputs' hold counts from the reference register that the stages
+choose before loading parasitics (above), and the padding had covered the
+difference between that reading and sign-off's; without it sign-off read
+them up to 18.6 ps worse than the flow. All nine stage margins of the top
+held.
+
+The change was taken back (commits 4698985 and de6ebaf): the flow repairs hold
+as in release 1.5, and release 1.5 stays the release. Trials 44c to 44f and
+run 45 show where the next recovery lies and what it needs first: the
+partition's padding of endpoints that meet the margin (1,182 hold buffers in
+each copy) once the static drop at its north-east corner has room for it, and
+at the top a reading of the port budgets that matches sign-off's (the
+reference register chosen on the stage's parasitics, trial 44a) before the
+padding can go, and the row bus repeaters on a new placement.
 
 Not done
 --------

@@ -663,3 +663,58 @@ the standard cell area.
      - 0
      - 5,113 and 7,413
      - 013_budget_reference
+   * - 44c
+     - 710899a with hold repaired only where an endpoint misses the 6 ps margin, from trial 43f's top placement and run 43's partition views
+     - xbar_tile
+     - sign-off slack and electrical: PASS; 9 of 9 margins; 6,512 hold buffers, 56,026 placed cells
+     - +36.3 (sign-off)
+     - 0
+     - +2.9
+     - 0
+     - 0
+     - 7,775
+     - 013_budget_reference
+   * - 44d
+     - 710899a with hold repaired only where an endpoint misses the 6 ps margin, from run 43's partition placement
+     - column_pair
+     - sign-off slack and electrical: PASS; 9 of 9 margins; 736 hold buffers, 31,332 placed cells
+     - +18.2 (sign-off)
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 5,126
+     - 013_budget_reference
+   * - 44e
+     - as 44c with a hold margin of 9 ps
+     - xbar_tile
+     - sign-off slack and electrical: PASS; 9 of 9 margins; 6,653 hold buffers, 56,637 placed cells
+     - +40.7 (sign-off)
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 7,870
+     - 013_budget_reference
+   * - 44f
+     - as 44d with a hold margin of 9 ps
+     - column_pair
+     - sign-off slack and electrical: PASS; 9 of 9 margins; 816 hold buffers, 31,433 placed cells
+     - +20.5 (sign-off)
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 5,137
+     - 013_budget_reference
+   * - 45
+     - 59fae94 (hold repaired only at misses, margin 9 ps), from an empty build folder, in a clone; taken back
+     - both
+     - SIGNOFF FAIL for the partition (static drop 0.642% on VSS against 0.6%); the top's layout finished with 9,219 hold buffers, and its sign-off slack run failed hold (-9.5 ps at FF on 183 row data inputs)
+     - +20.5 (sign-off, partition)
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 4,994 and 7,821
+     - 013_budget_reference

@@ -13,11 +13,10 @@ what you must provide around each tile, and how the flow that made it is set
 up.
 
 Figures name the run that they come from, as listed in the table of runs in
-``runs/``. The current layouts are those of run 43 (release 1.4), built from
-an empty build folder on commit 5003ed4. The sign-off command passed both
-levels (SIGNOFF PASS, and ``--release`` PASS), and two targets of the
-project's own checks stay open, the RC fit and one stage margin of the top
-(see Known limits).
+``runs/``. The current layouts are those of run 44 (release 1.5), built from
+an empty build folder on commit 710899a. The sign-off command passed both
+levels (SIGNOFF PASS, and ``--release`` PASS), and one target of the
+project's own checks stays open, the RC fit (see Known limits).
 
 Instantiation
 -------------
@@ -122,7 +121,7 @@ set-up reads the partition's.
      - The constraints of each mode as the timer read them on the final
        layout, in one file each.
 
-Every file of the current build comes from the final databases of run 43 (``make handoff``, exit 0).
+Every file of the current build comes from the final databases of run 44 (``make handoff``, exit 0).
 
 Each Liberty view is written in a session of its own with only its corner
 loaded, from ``constraints/LEVEL_views.sdc``. That file reads the func
@@ -196,7 +195,7 @@ Placing the tile
 Outline and pins
 ~~~~~~~~~~~~~~~~
 
-The tile is 777.6 um wide and 486.0 um tall (run 43). Its LEF blocks every
+The tile is 777.6 um wide and 486.0 um tall (run 44). Its LEF blocks every
 layer from M1 to M9 over the whole die, so the plane routes signals only in
 the channels between tiles. Signal pins are 24 nm wide and 84 nm deep at the
 die edge.
@@ -243,7 +242,7 @@ Clock
 ~~~~~
 
 ``clk`` enters at the north-east corner, where the plane's spine drops. The
-tile's tree adds this insertion between the pin and the registers (run 43):
+tile's tree adds this insertion between the pin and the registers (run 44):
 
 .. list-table::
    :header-rows: 1
@@ -254,41 +253,42 @@ tile's tree adds this insertion between the pin and the registers (run 43):
      - FF
      - Source
    * - Mean arrival at the top's registers
-     - 567.7 ps
-     - 456.5 ps
-     - 397.0 ps
+     - 545.6 ps
+     - 438.4 ps
+     - 382.2 ps
      - sign-off, clocks
    * - Latest register, partitions included
-     - 587.3 ps
+     - 572.9 ps
      -
      -
      - own check, flat
    * - Earliest register, partitions included
-     - 513.0 ps
+     - 519.2 ps
      -
      -
      - own check, flat
    * - Skew at port registers (``clk``)
-     - 16.8 ps
-     - 11.0 ps
-     - 13.3 ps
+     - 24.0 ps
+     - 21.3 ps
+     - 19.9 ps
      - sign-off, clocks (limit 47.1 ps)
    * - Skew at port registers (``reg_clk``)
      - 0.3 ps
-     - 0.3 ps
-     - 0.3 ps
+     - 0.4 ps
+     - 0.5 ps
      - sign-off, clocks (limit 250 ps)
 
 The specification allows at most 595 ps of insertion from the corner pin and
-100 ps of skew over all registers (74.3 ps flat, run 43). Every tile adds the
+100 ps of skew over all registers (53.7 ps flat, run 44). Every tile adds the
 same insertion, so the skew that the spine leaves between the corner pins of
 two neighbouring tiles comes out of your share of each link's cycle. The Liberty views contain the insertion as
-clock tree path arcs. ``reg_clk`` has a small tree of its own (50.0 ps mean
-arrival at SS, run 43). The top may feed a partition's clock pin through delay buffers
+clock tree path arcs. ``reg_clk`` has a small tree of its own (49.4 ps mean
+arrival at SS, run 44). The top may feed a partition's clock pin through delay buffers
 beside it to balance its port paths, bounded 15 ps short of the flat
-insertion limit; in run 43 none has one, because every partition's input
-paths had more slack than its output paths at the placed tree (in runs 41 and
-42 ``u_pair0`` and ``u_pair1`` had one each and ``u_pair2`` two). Each memory
+insertion limit; in run 44 ``u_pair1`` and ``u_pair2`` have two each (29.1
+and 29.2 ps), and ``u_pair0`` and ``u_pair3`` none (in run 43 none had one,
+since the bound left too little room; in runs 41 and 42 ``u_pair0`` and
+``u_pair1`` had one each and ``u_pair2`` two). Each memory
 is clocked from a clock buffer of its own beside its clock pins, a BUFx12f
 from run 43, with no tree buffer behind it (the plan, Clock tree).
 
@@ -355,8 +355,8 @@ must also give the hold time.
      - no hold check
 
 In shift and capture both clocks run at 10 ns and every port gets 20% of it.
-Sign-off met every budget in every mode at SS, TT and FF (run 43: setup slack
-+46.3 ps, hold slack +5.1 ps).
+Sign-off met every budget in every mode at SS, TT and FF (run 44: setup slack
++30.7 ps, hold slack +9.6 ps).
 
 Supplies and feed points
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -374,9 +374,9 @@ The static drop is budgeted at 1.4% in the top and 0.6% in a partition, which
 adds up to the specification's 2% for the tile. Sign-off adds the
 specification's 1.5 mW to each memory's own power at the workload. The tile's
 figures assume ideal supplies at the feed points, so any drop in the bumps
-and package comes on top. In run 43 the top's drop was 0.92% on ``VDD`` and
-0.97% on ``VSS``, and the partition's 0.45% and 0.52%, so the two add to
-1.37% and 1.48%. The worst points are the memories' clock buffers.
+and package comes on top. In run 44 the top's drop was 1.00% on ``VDD`` and
+1.00% on ``VSS``, and the partition's 0.45% and 0.52%, so the two add to
+1.45% and 1.51%. The worst points are the memories' clock buffers.
 
 Power
 ~~~~~
@@ -389,10 +389,10 @@ with ``clk`` at 941.18 ps and ``reg_clk`` at 5 ns.
    :header-rows: 1
 
    * - Figure
-     - Tile (run 43)
-     - One partition (run 43)
+     - Tile (run 44)
+     - One partition (run 44)
    * - Total at the workload
-     - 461.0 mW
+     - 461.1 mW
      - 78.5 mW
    * - Memories and partitions
      - 432.3 mW
@@ -506,7 +506,7 @@ build writes it a line per flip-flop, scan input first, to
 ``build/LEVEL/reports/scan_order.rpt``, with each chain's ends in
 ``build/LEVEL/reports/scan_chains.rpt``. A test program must take the order
 from those files or from the netlist, not from the RTL. The project's scan
-shift simulation passed through all 60 chains on the layouts of run 43.
+shift simulation passed through all 60 chains on the layouts of run 44.
 
 Flow set-up
 -----------
@@ -593,10 +593,10 @@ and clocks. The fitted table, ``flow/tech/rc_fit.tcl``, holds the layer and
 via values fitted to the extraction of routed layouts, and the generator
 takes them into ``rc.tcl``. Layers that the table leaves out keep the kit's
 values, and M8 and M9 take their resistance from the kit's extraction rules.
-The layouts of runs 15 to 43 were built with the table fitted to run 15's
+The layouts of runs 15 to 44 were built with the table fitted to run 15's
 extraction, and the RC fit of the 200 worst top nets still missed (23 nets
 beyond 10% in run 15, 53 in run 25, 23 in run 32, 42 in run 41, 29 in run
-42, 38 in run 43). In run 41 most misses were nets that the router took over 1.4 to 1.8
+42, 38 in run 43, 39 in run 44). In run 41 most misses were nets that the router took over 1.4 to 1.8
 times their global routes; in run 42 none is, and the misses come from the
 table's spread: a judged net's extracted wire capacitance lies 0.63 to 1.55
 times the table's value on its own route, with its neighbours (run record
@@ -611,12 +611,14 @@ corner a session (``scripts/stage_slack.tcl``), and its worst setup slack is
 split into register paths, paths from input ports and paths to output ports.
 Each class must end the stage with at least its margin, the largest loss
 measured from the end of that stage to sign-off (placement and routing over
-runs 16 to 22, 32 to 36 and 41, the clock tree over runs 32 to 36 and 41). A negative
+runs 16 to 22, 32 to 36 and 41 to 44, the clock tree over runs 32 to 36 and 41 to 44). A negative
 margin means that the class always gained slack by sign-off.
 ``scripts/check_margins.tcl`` holds them (ps, registers / inputs / outputs),
-and each stage's setup repair aims at one target (``setup_targets``): the
-register paths' margin at placement and at the clock tree, the input paths'
-after routing (the plan, Cell mix and stage margins).
+and each stage's setup repair aims at one target (``setup_targets``): in the
+partition, the register paths' margin at placement and at the clock tree; at
+the top, 120 ps at placement, above its input paths' margin, and 50 ps at the
+clock tree; at both, the input paths' margin after routing (the plan, Cell
+mix and stage margins).
 
 .. list-table::
    :header-rows: 1
@@ -626,7 +628,7 @@ after routing (the plan, Cell mix and stage margins).
      - ``xbar_tile``
    * - Placement (``3_place``)
      - 61 / 35 / 34
-     - 80 / 115 / 31
+     - 95 / 115 / 31
    * - Clock tree (``4_cts``)
      - 46 / -8 / 14
      - 40 / 38 / -17
@@ -634,9 +636,9 @@ after routing (the plan, Cell mix and stage margins).
      - -8 / 6 / -21
      - -4 / 18 / -49
 
-The partition of run 43 meets all nine classes. The top meets eight: its
-placement's input paths read 111.3 ps against 115 ps, while sign-off reads
-that class at +47.6 ps (the plan, Cell mix and stage margins). The partition's flow times its ``col_credit`` inputs with a
+Both levels of run 44 meet all nine classes; the top's placement register
+margin was raised from 80 to 95 ps with run 44's drift (the plan, Cell mix
+and stage margins). The partition's flow times its ``col_credit`` inputs with a
 budget of 500 ps instead of the SDC's 400 ps (``flow_input_budgets``),
 because the top delivers them about 67 ps later against the partition's
 clock than the partition's budget says. A flow that reuses the partition's
@@ -659,10 +661,9 @@ pins.
 Known limits
 ------------
 
-* Both levels pass the sign-off command (run 43), but the design is not
+* Both levels pass the sign-off command (run 44), but the design is not
   signed off against every target: the project's own checks miss the RC fit
-  of the 200 worst top nets (38 beyond 10%), in ``signoff/pending``, and the
-  top's placement input class misses its stage margin by 3.7 ps.
+  of the 200 worst top nets (39 beyond 10%), in ``signoff/pending``.
 * The scan chains are ordered along the clock tree after placement; take
   their order from ``reports/scan_order.rpt`` or the netlist.
 * With ``XP_CREDIT_LIMIT`` below 9, a single row streaming to a single column

@@ -29,6 +29,7 @@ module xbar_tile_tb;
 
   // Clocks, resets and design ports
   real clk_period_ns;
+  real reg_clk_period_ns;
   logic clk;
   logic reg_clk;
   logic rst_n;
@@ -166,6 +167,7 @@ module xbar_tile_tb;
   int requester_wait;
   int requester_hold;
   bit reg_judge;
+  bit capture_clocks;
   bit previous_ack;
   bit previous_request;
   bit [31:0] previous_rdata;
@@ -190,9 +192,10 @@ module xbar_tile_tb;
 
   // Start reg_clk off the clk grid to keep the two edge sets apart
   initial begin
+    reg_clk_period_ns = REG_CLK_PERIOD_NS;
     reg_clk = 1'b0;
     #1.3;
-    forever #(REG_CLK_PERIOD_NS / 2.0) reg_clk = ~reg_clk;
+    forever #(reg_clk_period_ns / 2.0) reg_clk = ~reg_clk;
   end
 
   always @(posedge clk)
@@ -557,7 +560,7 @@ module xbar_tile_tb;
           reg_command_raise_value = model.register_value(reg_command_address);
           reg_command_raised = 1;
           requester_raise_edge = reg_edge;
-          requester_clean = reg_edge - requester_idle_since >= 5 && cycle - last_reset_cycle > 80;
+          requester_clean = reg_edge - requester_idle_since >= 5 && cycle - last_reset_cycle > 80 && !capture_clocks;
           requester_wait = 0;
           if (reg_command_write)
             model.write_begin(reg_command_address, reg_command_data);
@@ -1130,6 +1133,18 @@ module xbar_tile_tb;
     // pick 1 cycle before its row credit is on the row port, so the reuse
     // time from grant to pick is (row credit cycle) - (column flit cycle) + 1.
     // The pipeline gives 3 cycles against a limit of 4.
+    // Send bursts of two and three flits through an empty tile
+    // Each flit takes the zero-load latency, so a burst leaves in consecutive cycles.
+    measure_latency = 1;
+    for (int length = 2; length <= 3; length++) begin
+      $display("slot_reuse: bursts of %0d flits through an empty tile", length);
+      for (int row = 0; row < ROWS; row++)
+        row_send(row, (row + length + 3) % 8, length);
+      wait_cycles(24);
+    end
+    wait_settled("bursts through an empty tile");
+    measure_latency = 0;
+
     $display("slot_reuse: XP_CREDIT_LIMIT 1, row 0 to column 0");
     register_write(ADDR_XP_CREDIT_LIMIT, 1);
     measure_reuse = 1;
@@ -1884,6 +1899,7 @@ module xbar_tile_tb;
     longint start_flits[COLUMNS];
     longint start;
     int last_offset;
+    real func_period;
 
     last_offset = 48;
     if ($test$plusargs("short"))
@@ -1924,6 +1940,50 @@ module xbar_tile_tb;
                                 column_flits[column] - start_flits[column], cycle - start));
     end
     settle_check("after register resets");
+
+    // Run both clocks at 10 ns in capture mode
+    // The register half leaves a reset of 4 periods while the core may still be completing the access that the
+    // reset interrupted, so the first access after the reset must still be performed.
+    $display("reset_reg: capture mode, both clocks at 10 ns");
+    func_period = clk_period_ns;
+    @(posedge clk);
+    clk_period_ns = 10.0;
+    @(posedge reg_clk);
+    reg_clk_period_ns = 10.0;
+    capture_clocks = 1;
+    test_mode = 1'b1;
+    reg_reset_cycles = 4;
+    wait_cycles(8);
+    for (int offset = 1; offset <= 8; offset++) begin
+      reg_keep_request = 0;
+      text = $sformatf("capture mode, register reset %0d cycles after reg_req, request dropped", offset);
+      $display("reset_reg: %s", text);
+
+      // Start a write, then the reset
+      register_start(1, ADDR_COL_CREDIT_LIMIT + offset % 8, 30 + offset);
+      while (!reg_command_raised)
+        @(posedge clk);
+      reg_reset(offset - 1);
+      wait_cycles(offset + 1);
+      while (!reg_rst_n)
+        @(posedge clk);
+      register_finish();
+
+      // Write in the first cycle after the reset, then read it back
+      register_write(ADDR_COL_CREDIT_LIMIT + (offset + 3) % 8, 40 + offset);
+      register_check(ADDR_COL_CREDIT_LIMIT + (offset + 3) % 8, text);
+      register_check(ADDR_COL_CREDIT_LIMIT + offset % 8, $sformatf("interrupted write, %s", text));
+    end
+
+    // Return to the func clocks
+    test_mode = 1'b0;
+    capture_clocks = 0;
+    @(posedge clk);
+    clk_period_ns = func_period;
+    @(posedge reg_clk);
+    reg_clk_period_ns = REG_CLK_PERIOD_NS;
+    reg_reset_cycles = int'($ceil(4.0 * REG_CLK_PERIOD_NS / func_period));
+    wait_cycles(8);
     drain("reset_reg");
     restore_configuration();
   endtask
@@ -2123,6 +2183,7 @@ module xbar_tile_tb;
     requester_wait = 0;
     requester_hold = 0;
     reg_judge = 0;
+    capture_clocks = 0;
     previous_ack = 0;
     previous_request = 0;
     previous_rdata = 0;

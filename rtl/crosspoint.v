@@ -195,9 +195,11 @@ module crosspoint #(
     endgenerate
 
     // Offer the head flit
-    // Depths 1 and 2 count a word in the RAM as ready, since depth 2 starts its read in this cycle and depth 1 on the pick.
+    // Read-ahead counts after this cycle's departure, with the returning word and the lone flit that moves in this
+    // cycle. A flit that bypasses counts from the next cycle. Depths 1 and 2 count a word in the RAM as ready, since
+    // depth 2 starts its read in this cycle and depth 1 on the pick.
     assign head_flit = ahead_data[127:0];
     assign ram_flit = ram_data[127:0];
-    assign ready = read_pending | (ahead_count > {1'b0, take}) | ((READ_AHEAD < 3) & (word_count != 7'd0));
+    assign ready = read_pending | (ahead_count > {1'b0, take}) | lone_move | ((READ_AHEAD < 3) & (word_count != 7'd0));
 
 endmodule

@@ -210,6 +210,7 @@ var
   read_by_grant: boolean;
   port_busy: boolean;
   lone_move: boolean;
+  bypassed: boolean;
   arriving: seq_t;
   ready: boolean;
   had_backlog: boolean;
@@ -278,11 +279,13 @@ begin
     undefine place1;
     lone_move := true;
   end;
+  bypassed := false;
   if !isundefined(entry) then
     arriving := entry;
     undefine entry;
     if staging_empty & !lone_move & ram_at_start = 0 & ram_count = 0 & !read_now & ahead_count < READ_AHEAD then
       push_ahead(arriving);
+      bypassed := true;
     elsif isundefined(place1) then
       place1 := arriving;
     elsif port_busy then
@@ -298,12 +301,13 @@ begin
   end;
 
   -- grant when a flit can leave in the next cycle
+  -- Read-ahead counts every entry of this cycle but a flit that bypassed, which counts from the next cycle.
   if READ_AHEAD = 1 then
-    ready := ahead_count > 0 | read_by_grant;
+    ready := ahead_count > (bypassed ? 1 : 0) | read_by_grant;
   elsif READ_AHEAD = 2 then
-    ready := ahead_count > 0 | read_pending;
+    ready := ahead_count > (bypassed ? 1 : 0) | read_pending;
   else
-    ready := ahead_count > 0;
+    ready := ahead_count > (bypassed ? 1 : 0);
   end;
   if had_backlog & !ready then
     error "bubble behind a backlog";

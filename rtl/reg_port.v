@@ -24,6 +24,8 @@ module reg_port (
     wire acknowledge_sync;
     wire issue;
     wire complete;
+    wire answer;
+    reg  orphaned;
 
     // Synchronize the core reset into reg_clk
     sync_2ff u_core_sync (
@@ -47,17 +49,27 @@ module reg_port (
     );
 
     // Issue a request only after the previous acknowledge level has fallen
-    assign issue = reg_req && !reg_ack && !request_level && !acknowledge_sync && !core_in_reset;
+    assign issue = reg_req && !reg_ack && !request_level && !acknowledge_sync && !core_in_reset && !reg_reset;
     assign complete = request_level && acknowledge_sync && !core_in_reset;
+    assign answer = complete && !orphaned;
 
-    // Withdraw an unacknowledged request during a core reset, so that it is issued again afterwards
+    // Keep a forwarded request through a register domain reset until the clk half acknowledges it
+    // The clk half then never sees a request fall before its acknowledge, whatever the reset's length and the clocks'
+    // ratio. A core reset clears both halves, so an unacknowledged request is withdrawn then and issued again
+    // afterwards.
     always @(posedge reg_clk) begin
-        if (reg_reset)
-            request_level <= 1'b0;
-        else if (core_in_reset || complete)
+        if (core_in_reset || complete)
             request_level <= 1'b0;
         else if (issue)
             request_level <= 1'b1;
+    end
+
+    // Mark a request that a register domain reset has taken from its master, whose acknowledge is dropped
+    always @(posedge reg_clk) begin
+        if (core_in_reset || complete)
+            orphaned <= 1'b0;
+        else if (reg_reset && request_level)
+            orphaned <= 1'b1;
     end
 
     // Hold the access for the clk half
@@ -73,7 +85,7 @@ module reg_port (
     always @(posedge reg_clk) begin
         if (reg_reset)
             reg_ack <= 1'b0;
-        else if (complete)
+        else if (answer)
             reg_ack <= 1'b1;
         else if (!reg_req)
             reg_ack <= 1'b0;
@@ -82,7 +94,7 @@ module reg_port (
     always @(posedge reg_clk) begin
         if (reg_reset)
             reg_rdata <= 32'd0;
-        else if (complete)
+        else if (answer)
             reg_rdata <= read_hold;
     end
 

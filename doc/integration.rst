@@ -295,10 +295,12 @@ from run 43, with no tree buffer behind it (the plan, Clock tree).
 Port budgets
 ~~~~~~~~~~~~
 
-The budgets of the func mode are counted from the mean clock arrival at the
-tile's port registers, with a ``BUFx4_ASAP7_75t_R`` driver and a 10 fF load.
-Your side gets the rest of the cycle, and since every minimum is 0 ps it
-must also give the hold time.
+Each figure is the part of the cycle that your side may use, counted from
+the mean clock arrival at the tile's port registers, with a
+``BUFx4_ASAP7_75t_R`` driver and a 10 fF load. The tile uses the rest. With
+every minimum at 0 ps, the tile holds its inputs with no delay on your side,
+and its outputs do not change before the mean clock arrival at its port
+registers.
 
 .. list-table::
    :header-rows: 1
@@ -306,7 +308,7 @@ must also give the hold time.
    * - Ports
      - Clock
      - Direction
-     - Tile's share (max)
+     - Your share (max)
      - Min
    * - ``row_data``, ``row_valid``
      - ``clk``
@@ -351,7 +353,7 @@ must also give the hold time.
    * - ``rst_n``, ``reg_rst_n``
      - none
      - input
-     - 941.18 ps from the pin, no clock latency
+     - the tile's own bound, 941.18 ps from the pin, no clock latency
      - no hold check
 
 In shift and capture both clocks run at 10 ns and every port gets 20% of it.
@@ -431,8 +433,9 @@ At power-up, follow these steps.
 1. Start both clocks. Both must run during every reset.
 2. Hold ``rst_n`` and ``reg_rst_n`` low for at least their minimum lengths.
    Their order is free, and they clear the tile from any power-on state.
-3. Keep ``row_valid`` and ``col_credit`` low until the 8th rising ``clk`` edge
-   after ``rst_n`` rises. The tile samples them from that edge on.
+3. Keep ``row_valid`` and ``col_credit`` low from the rise of ``rst_n`` until
+   the 8th rising ``clk`` edge after it. The tile samples them from that edge
+   on.
 4. Give each upstream row partner 16 credits for each of the 8 queues of its
    row, and make room in each column partner for ``COL_CREDIT_LIMITj`` flits
    (16 after reset).
@@ -494,7 +497,13 @@ Scan
 
 Shift with ``test_mode`` and ``scan_en`` high and both clocks at 10 ns, and
 capture with ``scan_en`` low. In ``test_mode`` the reset pins act directly on
-the flip-flops, and the clock gates are open while ``scan_en`` is high. Every
+the flip-flops, and the clock gates are open while ``scan_en`` is high.
+In ``test_mode``, change ``rst_n`` and ``reg_rst_n`` only from 603 ps after a
+rising edge of ``clk`` or ``reg_clk`` at the pins to 941.18 ps before the
+next, because their paths are bounded only by the 941.18 ps limit and have no
+hold check. The 603 ps are the 595 ps insertion limit and the 8 ps hold
+uncertainty of the constraints. The paths' own delay covers the
+flip-flops' hold time, with at least 11 ps to spare at FF in run 46. Every
 chain holds at most 1,000 flip-flops of one clock domain, and the chains of a
 partition about 660 each at read-ahead depth 1. The chains are stitched after
 placement, so the RTL ties the scan outputs to 0 and only the netlist and the

@@ -48,14 +48,17 @@ Clocks and modes
      - 0
      - 1
 
-In test_mode the reset pins replace the synchronized resets, and the entry
-delay of the core reset is bypassed.
+The reset and register port timing holds with each clock at the period that
+this table gives for its mode. In test_mode every flip-flop takes its reset
+value at each rising edge of its clock at which its reset pin is low, and the
+``reg_clk`` half sees ``rst_n`` at once.
 
 Ports of the top
 ----------------
 
-Budgets count from the mean clock arrival at the registers, with a minimum of
-0 ps, a ``BUFx4_ASAP7_75t_R`` driver and a 10 fF load.
+Each budget is the time used outside the tile, counted from the mean clock
+arrival at the registers, with a minimum of 0 ps, a ``BUFx4_ASAP7_75t_R``
+driver and a 10 fF load.
 
 .. list-table::
    :header-rows: 1
@@ -354,14 +357,16 @@ of queue j to send a flit for column j and gets it back from a pulse on
 
 The tile returns a slot when the input scheduler takes the flit out of its
 queue. Each row returns at most one slot per cycle. A flit on the port in
-cycle 0 that finds its queue empty and its crosspoint with credit is returned
-in cycle 3. Accepted flits count in ``ROW_ACCEPTEDi``.
+cycle 0 that finds every queue of its row empty, its ``ROW_MASKi`` bit set
+and its crosspoint with credit is returned in cycle 3. Accepted flits count
+in ``ROW_ACCEPTEDi``.
 
 A flit for a queue that already holds 16 flits is dropped and counted in
-``ROW_DROPPEDi``, and no slot is returned for it. The queue counts as full
-even when the scheduler takes a flit from it in the same cycle, because a
-partner that keeps the credit rule never sends into that slot before its
-credit is on the port.
+``ROW_DROPPEDi``, and no slot is returned for it. A flit is checked against
+its queue in the cycle after it is on the port, and the queue counts as full
+even when the scheduler takes a flit from it in that cycle, because a partner
+that keeps the credit rule never sends into that slot before its credit is on
+the port.
 
 Column link
 -----------
@@ -400,7 +405,8 @@ The output scheduler of column j grants one crosspoint per cycle, round robin
 in the same way. Crosspoint i is eligible when it holds a flit, bit i of
 ``COL_MASKj`` is set and column j has fewer flits in flight than
 ``COL_CREDIT_LIMITj``. A queue or crosspoint that stays eligible is served
-within 8 cycles.
+within 8 cycles. After a core reset, each input scheduler starts at queue 0
+and each output scheduler at crosspoint 0.
 
 A crosspoint holds 128 flits in its RAM, 2 in its write staging and R in
 read-ahead, where R is the read-ahead depth (1 as built, up to 3).
@@ -424,7 +430,7 @@ Throughput and latency
      - empty queue and crosspoint, credit on both sides
    * - Row credit after arrival
      - 3 cycles
-     - empty queue, crosspoint credit available
+     - empty row buffer, crosspoint credit available
    * - Slot reuse after a grant
      - 3 cycles (limit 4)
      -
@@ -516,8 +522,9 @@ The register port is a four-phase handshake on ``reg_clk``. You raise
 ``reg_req`` with ``reg_write``, ``reg_addr`` and, for a write, ``reg_wdata``,
 and you hold them stable while ``reg_req`` is high. The tile raises
 ``reg_ack`` once the access is done, and holds ``reg_ack`` and ``reg_rdata``
-until ``reg_req`` falls. ``reg_ack`` falls after ``reg_req`` falls, and you
-raise ``reg_req`` again only while ``reg_ack`` is low.
+until ``reg_req`` falls. ``reg_ack`` falls at the first ``reg_clk`` edge that
+samples ``reg_req`` low, and you raise ``reg_req`` again only while
+``reg_ack`` is low.
 
 The request crosses to ``clk`` through a two-flop synchronizer. In the first
 ``clk`` cycle in which the core sees it, the core captures the address, write
@@ -642,7 +649,8 @@ While the core is in reset, the following holds at the ports.
 After ``rst_n`` rises, the core's flip-flops are reset for the last time at
 the 4th or 5th rising ``clk`` edge. The tile takes row flits and column
 credits from the 8th rising ``clk`` edge after ``rst_n`` rises, and
-``row_valid`` and ``col_credit`` must stay low before it. A register request
+``row_valid`` and ``col_credit`` must stay low from the rise of ``rst_n``
+until that edge. A register request
 may be raised at any time, and it waits until the core is out of reset. After
 a core reset the link partners start again with 16 credits per row queue and
 no column flit in flight, so they must be reset with the tile.

@@ -505,8 +505,7 @@ synchronized ``rst_n`` must therefore stay low for the 24 cycles of the entry
 delay and one more, and the synchronizer can shorten a low pulse by one cycle,
 so ``rst_n`` needs at least 26 ``clk`` cycles. The specification sets 64
 ``clk`` cycles, which leaves 38 cycles of margin, and also 4 ``reg_clk``
-periods, which binds only if ``clk`` runs more than 16 times as fast as
-``reg_clk``.
+periods.
 
 The register domain reset needs its synchronizer (2 or 3 edges) and one edge
 in reset, which makes 4 ``reg_clk`` periods. When the ``reg_clk`` half leaves

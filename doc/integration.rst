@@ -448,8 +448,8 @@ You can later reset either domain alone. A core reset takes effect at the
 29th or 30th rising ``clk`` edge after ``rst_n`` falls and clears every
 queue, crosspoint and register, so the link partners must be reset with it.
 Flits that you send between the fall of ``rst_n`` and the core reset are
-lost. A register domain reset alone ends
-the handshake and leaves traffic and the register file as they are. The
+lost. A register domain reset alone drops ``reg_ack`` and your request, and
+leaves traffic and the register file as they are. The
 Crossbar tile interface, section Resets, gives the behaviour in full.
 
 Link partners

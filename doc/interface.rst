@@ -660,11 +660,14 @@ Register domain reset
 
 A reset of the register domain alone doesn't disturb traffic, and it clears no
 mask, limit or counter. ``reg_ack`` falls within 3 ``reg_clk`` periods of
-``reg_rst_n`` falling and stays low while the domain is in reset. The core
-completes an access that it has already started, so a write may take effect,
-but its acknowledge is lost. After the reset, the tile takes a new request
-once the core's acknowledge level reads low. If ``reg_req`` is still high
-when the reset ends, the access is taken as a new one and performed again.
+``reg_rst_n`` falling and stays low while the domain is in reset. A request
+that the ``reg_clk`` half has already passed to the core stays raised through
+the reset until the core acknowledges it, so the access is performed, but no
+``reg_ack`` rises for it. A request not yet passed on is dropped. A write
+raised before the reset may therefore take effect. After the reset, the tile
+takes a new request once that access is complete and the core's acknowledge
+level reads low. If ``reg_req`` is still high when the reset ends, the access
+is taken as a new one and performed again.
 
 When requests meet
 ------------------

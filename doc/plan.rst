@@ -240,7 +240,9 @@ included.
      - read-ahead holds a flit
 
 In the last column, read-ahead is counted at the end of the cycle, after the
-departure and every entry of that cycle.
+departure of that cycle, the returning data and the lone-flit move (step 5).
+A flit that bypasses (step 6) counts from the next cycle, in which the output
+scheduler grants it (cycle 7 in the pipeline table).
 
 At R = 1 and 2 the RAM output also feeds the column multiplexer in its return
 cycle. At R = 3 it is registered into read-ahead first, which takes the RAM's
@@ -508,10 +510,13 @@ so ``rst_n`` needs at least 26 ``clk`` cycles. The specification sets 64
 periods.
 
 The register domain reset needs its synchronizer (2 or 3 edges) and one edge
-in reset, which makes 4 ``reg_clk`` periods. When the ``reg_clk`` half leaves
-reset after that time, an access that it forwarded just before the reset has
-already raised the acknowledge level that it then reads, so it waits for that
-level to fall before it forwards a new request.
+in reset, which makes 4 ``reg_clk`` periods. The reset doesn't withdraw a
+request level that the ``reg_clk`` half has already raised. The level stays
+high until the acknowledge level answers it, and that answer raises no
+``reg_ack``, because the request's master was reset. The ``clk`` half
+therefore never sees its request fall before its acknowledge, and the
+handshake holds for any reset length and any ratio of the two clocks. A new
+request waits until the acknowledge level has fallen, as after any access.
 
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -519,8 +524,9 @@ Reset of one domain alone
 A core reset alone clears every queue, crosspoint, count and register. The
 ``reg_clk`` half keeps a request that was not acknowledged and forwards it
 once after the core reset, when the acknowledge level reads low. A register
-domain reset alone clears only the ``reg_clk`` half. Traffic and the register
-file are not disturbed, and the core completes an access that it has started.
+domain reset alone clears the ``reg_clk`` half, except a request level that
+is already high, which stays high until the core has performed the access.
+Traffic and the register file are not disturbed.
 
 Scan
 ----
@@ -1712,8 +1718,9 @@ Results
      - pass, under 1 s
 
 No counterexample was found in the rules as written here. To show that the
-models can fail, the rules that the design review rejected, and a few faults
-put into the credit protocol, were run once against them. Every one failed.
+models can fail, the rules that the design review rejected, a readiness that
+leaves out the lone-flit move, and a few faults put into the credit protocol,
+were run once against them. Every one failed.
 The credit faults were a column credit error that never reaches the top, a row
 credit returned at the write instead of the pick, a limit write that clips the
 in-flight count, and a bad column credit taken at a count of 1. The last one
@@ -1752,6 +1759,12 @@ has room for. The pipeline traces are kept as bench tests.
        the full RAM.
      - ``+test=clamp``, which writes 129 and 255, checks that 128 is stored,
        and then fills one crosspoint behind a masked column
+   * - Readiness without the lone-flit move
+     - R = 1. f0 bypasses and f1 waits in staging. f0 is granted and leaves,
+       and f1 moves into read-ahead in the same cycle, but the crosspoint
+       doesn't count as ready, so the column idles for a cycle.
+     - ``+test=slot_reuse``, bursts of two and three flits through an empty
+       tile
 
 Decisions
 ~~~~~~~~~

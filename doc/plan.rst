@@ -736,13 +736,13 @@ memories' hold in functional and capture mode, and one that reaches any other
 data pin serves functional and capture paths. A buffer whose paths end at
 both kinds is counted apart.
 
-Run 44 (release 1.5) placed 32,821 cells in the partition and
-56,779 at the top, of which 1,998 and 8,220 are hold
-buffers (run 42: 38,042 and 61,695, with 7,371 and 13,127; run 43: the same
-partition and 58,350 at the top, with 8,882). The README gives
-its table by class, and the run records Hold buffer recovery, and release 1.4
-and The budgets' reference register, and release 1.5 the hold buffers by
-endpoint group.
+Run 46 (release 1.6) placed 34,427 cells in the partition and
+61,074 at the top, of which 3,727 and 11,703 are hold
+buffers (run 44: 32,821 and 56,779, with 1,998 and 8,220; run 42: 38,042 and
+61,695, with 7,371 and 13,127). The README gives
+its table by class, and the run records Hold buffer recovery, and release 1.4,
+The budgets' reference register, and release 1.5, and Crosspoint readiness
+and the register port after its reset the hold buffers by endpoint group.
 
 Until run 42, hold buffers were the largest addition, about a quarter of the placed cells at
 both levels. Shift paths take 29% of them in the partition and 37% at the top,
@@ -1321,9 +1321,11 @@ again), run 41 is the release 1.2 build (run record Column credit budget
 in the partition's flow), and run 42 the release 1.3 build (run record
 Routed slew repairs and the RC fit). Run 43, the release 1.4 build (run
 record Hold buffer recovery, and release 1.4), reorders the scan chains and
-clocks the memories anew inside the clock tree stage. The partition's run 32
-layout is that of run 25, its run 42 layout that of run 41, and it has no
-run 36.
+clocks the memories anew inside the clock tree stage. Run 46 is the
+release 1.6 build, with the two RTL mends of the run record Crosspoint
+readiness and the register port after its reset. The partition's run 32
+layout is that of run 25, its run 42 layout that of run 41, its run 44
+layout that of run 43, and it has no run 36.
 
 .. list-table::
    :header-rows: 1
@@ -1333,30 +1335,30 @@ run 36.
      - Registers
      - Inputs
      - Outputs
-   * - ``column_pair`` placement, runs 32, 34, 35, 41, 43
-     - -33.0, -37.8, -60.7, -46.0, -54.9
-     - -22.4, -32.0, -32.5, -12.8, -11.3
-     - -14.6, -6.2, -1.9, -25.1, -25.4
+   * - ``column_pair`` placement, runs 32, 34, 35, 41, 43, 46
+     - -33.0, -37.8, -60.7, -46.0, -54.9, -54.6
+     - -22.4, -32.0, -32.5, -12.8, -11.3, -51.2
+     - -14.6, -6.2, -1.9, -25.1, -25.4, +11.0
    * - Clock tree
-     - +63.5, -45.9, -12.6, +4.4, -21.8
-     - +11.3, +13.0, +9.9, +12.9, +8.7
-     - +34.8, +20.3, +21.5, -13.4, +1.0
+     - +63.5, -45.9, -12.6, +4.4, -21.8, -12.3
+     - +11.3, +13.0, +9.9, +12.9, +8.7, +15.9
+     - +34.8, +20.3, +21.5, -13.4, +1.0, -13.3
    * - Routed repairs
-     - +23.7, +33.8, +26.9, +27.2, +14.2
-     - -5.1, -0.4, -3.1, +0.6, +6.8
-     - +35.5, +31.3, +27.3, +21.8, +27.7
-   * - ``xbar_tile`` placement, runs 32, 34, 35, 36, 41, 42, 43, 44
-     - +187.7, -58.3, -79.7, -46.7, -66.3, -58.7, -65.0, -94.3
-     - -80.3, -107.8, -113.3, -114.9, -82.8, -53.8, -63.7, -97.1
-     - +8.5, -4.9, +6.4, +19.8, -1.8, -3.1, -25.1, -10.6
+     - +23.7, +33.8, +26.9, +27.2, +14.2, +29.8
+     - -5.1, -0.4, -3.1, +0.6, +6.8, +20.4
+     - +35.5, +31.3, +27.3, +21.8, +27.7, +15.5
+   * - ``xbar_tile`` placement, runs 32, 34, 35, 36, 41, 42, 43, 44, 46
+     - +187.7, -58.3, -79.7, -46.7, -66.3, -58.7, -65.0, -94.3, -76.2
+     - -80.3, -107.8, -113.3, -114.9, -82.8, -53.8, -63.7, -97.1, -119.5
+     - +8.5, -4.9, +6.4, +19.8, -1.8, -3.1, -25.1, -10.6, -15.6
    * - Clock tree
-     - -23.6, -8.0, -32.4, -12.3, -39.6, -32.0, -29.7, -33.9
-     - -11.2, -8.9, -8.0, -9.6, -37.1, -8.1, -9.5, -25.6
-     - +59.7, +32.6, +57.5, +62.2, +45.9, +44.6, +17.6, +55.3
+     - -23.6, -8.0, -32.4, -12.3, -39.6, -32.0, -29.7, -33.9, -20.3
+     - -11.2, -8.9, -8.0, -9.6, -37.1, -8.1, -9.5, -25.6, -54.9
+     - +59.7, +32.6, +57.5, +62.2, +45.9, +44.6, +17.6, +55.3, +49.7
    * - Routed repairs
-     - +18.4, +22.3, +10.4, +42.8, +5.0, +4.1, +11.0, +9.0
-     - -7.2, -9.6, -4.2, -2.8, +1.2, +5.1, -10.1, +6.4
-     - +56.9, +56.4, +52.2, +56.4, +51.9, +49.9, +59.2, +56.4
+     - +18.4, +22.3, +10.4, +42.8, +5.0, +4.1, +11.0, +9.0, +13.0
+     - -7.2, -9.6, -4.2, -2.8, +1.2, +5.1, -10.1, +6.4, -12.9
+     - +56.9, +56.4, +52.2, +56.4, +51.9, +49.9, +59.2, +56.4, +59.9
 
 The drift of one class moves by up to 109 ps from layout to layout (the
 partition's clock tree register paths, +63.5 to -45.9 ps), as much as any
@@ -1369,8 +1371,8 @@ Margins
 A class's margin is its largest loss, rounded up to a whole ps. Where every
 run gained, the margin is the smallest gain taken as negative, rounded down,
 and the stage may then end below zero in that class. Placement and routed
-margins take the runs 16 to 22, 32 to 36 and 41 to 44 together. Clock tree margins
-take runs 32 to 36 and 41 to 44 only, because the clock tree stage of runs 16 to 22 had neither
+margins take the runs 16 to 22, 32 to 36, 41 to 44 and 46 together. Clock tree margins
+take runs 32 to 36, 41 to 44 and 46 only, because the clock tree stage of runs 16 to 22 had neither
 the flat insertion bound nor the present partition clock balance. Where a
 margin came out lower than before, the earlier figure came from that older
 tree (the partition's register paths: -61.2 ps in run 20, now at most
@@ -1390,13 +1392,22 @@ run 43's partition exactly, so the partition's drift table does not change.
 Its top, placed with the repair aimed at 120 ps, lost 94.3 ps on the placed
 register paths, more than any run before (79.7 ps in run 35), so that
 margin went from 80 to 95 ps after the run; run 44 meets it (125.0 ps) and
-every other margin.
+every other margin. Run 46 (release 1.6) lost more than its margin on three
+input classes, the partition's placement (51.2 ps), the top's placement
+(119.5 ps) and the top's clock tree (54.9 ps), and gained only 15.5 ps on the
+partition's routed output paths, so those margins went from 35 to 52, from
+115 to 120, from 38 to 55 and from -21 to -15 ps after the run. Run 46 meets
+the raised margins. It misses two partition margins that did not change,
+both on input paths: the clock tree stage ends at -8.8 ps against -8 ps
+and the routed repairs at -13.3 ps against 6 ps, while sign-off reads the
+partition at +7.1 ps (run record Crosspoint readiness and the register
+port after its reset).
 
 .. list-table::
    :header-rows: 1
    :widths: 28 12 12 12 12 12 12
 
-   * - Stage (ps), runs 16 to 22 / with runs 32 to 36 / with run 41 / with run 42 / with run 43 / with run 44
+   * - Stage (ps), runs 16 to 22 / with runs 32 to 36 / with run 41 / with run 42 / with run 43 / with run 44 / with run 46
      - ``column_pair`` registers
      - inputs
      - outputs
@@ -1404,26 +1415,26 @@ every other margin.
      - inputs
      - outputs
    * - Placement
-     - 59 / 61 / 61 / 61 / 61 / 61
-     - 35 / 35 / 35 / 35 / 35 / 35
-     - 34 / 34 / 34 / 34 / 34 / 34
-     - 30 / 80 / 80 / 80 / 80 / 95
-     - 85 / 115 / 115 / 115 / 115 / 115
-     - 31 / 31 / 31 / 31 / 31 / 31
+     - 59 / 61 / 61 / 61 / 61 / 61 / 61
+     - 35 / 35 / 35 / 35 / 35 / 35 / 52
+     - 34 / 34 / 34 / 34 / 34 / 34 / 34
+     - 30 / 80 / 80 / 80 / 80 / 95 / 95
+     - 85 / 115 / 115 / 115 / 115 / 115 / 120
+     - 31 / 31 / 31 / 31 / 31 / 31 / 31
    * - Clock tree
-     - 62 / 46 / 46 / 46 / 46 / 46
-     - 16 / -9 / -9 / -9 / -8 / -8
-     - -9 / -20 / 14 / 14 / 14 / 14
-     - 50 / 33 / 40 / 40 / 40 / 40
-     - 20 / 12 / 38 / 38 / 38 / 38
-     - -50 / -32 / -32 / -32 / -17 / -17
+     - 62 / 46 / 46 / 46 / 46 / 46 / 46
+     - 16 / -9 / -9 / -9 / -8 / -8 / -8
+     - -9 / -20 / 14 / 14 / 14 / 14 / 14
+     - 50 / 33 / 40 / 40 / 40 / 40 / 40
+     - 20 / 12 / 38 / 38 / 38 / 38 / 55
+     - -50 / -32 / -32 / -32 / -17 / -17 / -17
    * - Routed repairs
-     - -8 / -8 / -8 / -8 / -8 / -8
-     - 6 / 6 / 6 / 6 / 6 / 6
-     - -29 / -27 / -21 / -21 / -21 / -21
-     - -14 / -10 / -5 / -4 / -4 / -4
-     - 18 / 18 / 18 / 18 / 18 / 18
-     - -54 / -52 / -51 / -49 / -49 / -49
+     - -8 / -8 / -8 / -8 / -8 / -8 / -8
+     - 6 / 6 / 6 / 6 / 6 / 6 / 6
+     - -29 / -27 / -21 / -21 / -21 / -21 / -15
+     - -14 / -10 / -5 / -4 / -4 / -4 / -4
+     - 18 / 18 / 18 / 18 / 18 / 18 / 18
+     - -54 / -52 / -51 / -49 / -49 / -49 / -49
 
 Repair targets
 ^^^^^^^^^^^^^^
@@ -1444,10 +1455,14 @@ hand. At the top:
   143.6 ps, every stage margin held, and the top ended with fewer placed
   cells (56,779 against 58,350) and less setup at sign-off (+30.7 against
   +46.3 ps). Run 44 builds it.
-- The clock tree is the one exception: it aims at 50 ps, above its margins. Aimed at 24 ps (run 35),
+- The clock tree is the one exception: it aims at 50 ps, above its margins
+  up to run 44. Aimed at 24 ps (run 35),
   global routing read -152.3 ps after its repair and the routed repairs
   ended 24 ps short of their target, against -25.0 ps and 11 ps at 50 ps
-  (run 34).
+  (run 34). Run 46 raised its input margin to 55 ps, above that target, and
+  run 46 itself met it at 70.9 ps. No layout has been run since, so the
+  target stays at 50 ps for now, and the next layout run should aim at
+  55 ps.
 
 The placement stage repairs twice: before legalization, and again on the
 legal placement, because legalization moved repair buffers that had landed
@@ -1839,21 +1854,24 @@ figures below.
 
 ``tb/run_read_ahead.sh`` builds the bench at R = 1, 2 and 3 and runs
 ``workload``, ``contention`` and ``random``. These pass at every depth, and
-``slot_reuse`` also passes at R = 2 and 3. The bench has not yet been run on a
-synthesized or routed netlist.
+every run of the bench, ``slot_reuse`` and ``reset_reg`` among them, also
+passes at R = 2 and 3 (run 46's commit). Sign-off runs every run of the bench
+on the synthesized and routed netlists of both levels at R = 1 (``gatesim``,
+run 46).
 
 Status
 ------
 
 The protocol models have been run and pass. Both levels have been taken from
-synthesis to GDS at R = 1 and pass the sign-off command on one commit: run 44
-(``make signoff`` from an empty build folder on commit 710899a, release 1.5)
-gave SIGNOFF PASS for the partition and for the top, with setup at +25.5 and
-+30.7 ps and hold at +6.8 and +9.6 ps, a flat clock insertion of 572.9 ps and
-a flat skew of 53.7 ps, with 1,998 and 8,220 hold buffers (7,371 and 13,127 in
-run 42), and every stage margin met. One target that the command does not
-measure is open: the RC fit of the 200 worst top nets (39 of 200 beyond
-10%). Figures that rest on the SRAM views are estimates.
+synthesis to GDS at R = 1 and pass the sign-off command on one commit: run 46
+(``make signoff`` from an empty build folder on commit 431f9d6, release 1.6)
+gave SIGNOFF PASS for the partition and for the top, with setup at +7.1 and
++16.0 ps and hold at +10.5 and +8.6 ps, a flat skew of 87.3 ps, and 3,727 and
+11,703 hold buffers (1,998 and 8,220 in run 44). Three targets that the
+command does not measure are open: the flat clock insertion (595.5 ps
+against 595 ps), two of the partition's nine stage margins (its clock tree
+and routed input classes) and the RC fit of the 200 worst top nets (18 of
+200 beyond 10%). Figures that rest on the SRAM views are estimates.
 
 RTL freeze is declared at commit d6148ac. Any later RTL change needs a reason
 from a report, a review or a failing test. The outline was set from the

@@ -13,10 +13,11 @@ what you must provide around each tile, and how the flow that made it is set
 up.
 
 Figures name the run that they come from, as listed in the table of runs in
-``runs/``. The current layouts are those of run 44 (release 1.5), built from
-an empty build folder on commit 710899a. The sign-off command passed both
-levels (SIGNOFF PASS, and ``--release`` PASS), and one target of the
-project's own checks stays open, the RC fit (see Known limits).
+``runs/``. The current layouts are those of run 46 (release 1.6), built from
+an empty build folder on commit 431f9d6. The sign-off command passed both
+levels (SIGNOFF PASS, and ``--release`` PASS), and three targets of the
+project's own checks stay open: the flat clock insertion, two of the
+partition's stage margins and the RC fit (see Known limits).
 
 Instantiation
 -------------
@@ -121,7 +122,7 @@ set-up reads the partition's.
      - The constraints of each mode as the timer read them on the final
        layout, in one file each.
 
-Every file of the current build comes from the final databases of run 44 (``make handoff``, exit 0).
+Every file of the current build comes from the final databases of run 46 (``make handoff``, exit 0).
 
 Each Liberty view is written in a session of its own with only its corner
 loaded, from ``constraints/LEVEL_views.sdc``. That file reads the func
@@ -195,7 +196,7 @@ Placing the tile
 Outline and pins
 ~~~~~~~~~~~~~~~~
 
-The tile is 777.6 um wide and 486.0 um tall (run 44). Its LEF blocks every
+The tile is 777.6 um wide and 486.0 um tall (run 46). Its LEF blocks every
 layer from M1 to M9 over the whole die, so the plane routes signals only in
 the channels between tiles. Signal pins are 24 nm wide and 84 nm deep at the
 die edge.
@@ -242,7 +243,7 @@ Clock
 ~~~~~
 
 ``clk`` enters at the north-east corner, where the plane's spine drops. The
-tile's tree adds this insertion between the pin and the registers (run 44):
+tile's tree adds this insertion between the pin and the registers (run 46):
 
 .. list-table::
    :header-rows: 1
@@ -253,42 +254,42 @@ tile's tree adds this insertion between the pin and the registers (run 44):
      - FF
      - Source
    * - Mean arrival at the top's registers
-     - 545.6 ps
-     - 438.4 ps
-     - 382.2 ps
+     - 550.6 ps
+     - 437.4 ps
+     - 377.7 ps
      - sign-off, clocks
    * - Latest register, partitions included
-     - 572.9 ps
+     - 595.5 ps
      -
      -
      - own check, flat
    * - Earliest register, partitions included
-     - 519.2 ps
+     - 508.2 ps
      -
      -
      - own check, flat
    * - Skew at port registers (``clk``)
-     - 24.0 ps
-     - 21.3 ps
-     - 19.9 ps
+     - 42.6 ps
+     - 42.5 ps
+     - 41.6 ps
      - sign-off, clocks (limit 47.1 ps)
    * - Skew at port registers (``reg_clk``)
-     - 0.3 ps
-     - 0.4 ps
      - 0.5 ps
+     - 0.8 ps
+     - 1.2 ps
      - sign-off, clocks (limit 250 ps)
 
 The specification allows at most 595 ps of insertion from the corner pin and
-100 ps of skew over all registers (53.7 ps flat, run 44). Every tile adds the
+100 ps of skew over all registers (87.3 ps flat, run 46). Run 46 exceeds the
+insertion limit by 0.5 ps at the row input registers of row 5, an open item
+(Known limits). Every tile adds the
 same insertion, so the skew that the spine leaves between the corner pins of
 two neighbouring tiles comes out of your share of each link's cycle. The Liberty views contain the insertion as
-clock tree path arcs. ``reg_clk`` has a small tree of its own (49.4 ps mean
-arrival at SS, run 44). The top may feed a partition's clock pin through delay buffers
+clock tree path arcs. ``reg_clk`` has a small tree of its own (49.2 ps mean
+arrival at SS, run 46). The top may feed a partition's clock pin through delay buffers
 beside it to balance its port paths, bounded 15 ps short of the flat
-insertion limit; in run 44 ``u_pair1`` and ``u_pair2`` have two each (29.1
-and 29.2 ps), and ``u_pair0`` and ``u_pair3`` none (in run 43 none had one,
-since the bound left too little room; in runs 41 and 42 ``u_pair0`` and
-``u_pair1`` had one each and ``u_pair2`` two). Each memory
+insertion limit; in run 46 no partition has one, since the bound left too
+little room (in run 44 ``u_pair1`` and ``u_pair2`` had two each). Each memory
 is clocked from a clock buffer of its own beside its clock pins, a BUFx12f
 from run 43, with no tree buffer behind it (the plan, Clock tree).
 
@@ -357,8 +358,8 @@ registers.
      - no hold check
 
 In shift and capture both clocks run at 10 ns and every port gets 20% of it.
-Sign-off met every budget in every mode at SS, TT and FF (run 44: setup slack
-+30.7 ps, hold slack +9.6 ps).
+Sign-off met every budget in every mode at SS, TT and FF (run 46: setup slack
++16.0 ps, hold slack +8.6 ps).
 
 Supplies and feed points
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -376,9 +377,10 @@ The static drop is budgeted at 1.4% in the top and 0.6% in a partition, which
 adds up to the specification's 2% for the tile. Sign-off adds the
 specification's 1.5 mW to each memory's own power at the workload. The tile's
 figures assume ideal supplies at the feed points, so any drop in the bumps
-and package comes on top. In run 44 the top's drop was 1.00% on ``VDD`` and
-1.00% on ``VSS``, and the partition's 0.45% and 0.52%, so the two add to
-1.45% and 1.51%. The worst points are the memories' clock buffers.
+and package comes on top. In run 46 the top's drop was 0.92% on ``VDD`` and
+0.89% on ``VSS``, and the partition's 0.44% and 0.51%, so the two add to
+1.36% and 1.40%. The worst points are a memory's clock buffer and, on the
+top's ``VDD``, the supply pins of ``u_pair0``.
 
 Power
 ~~~~~
@@ -391,14 +393,14 @@ with ``clk`` at 941.18 ps and ``reg_clk`` at 5 ns.
    :header-rows: 1
 
    * - Figure
-     - Tile (run 44)
-     - One partition (run 44)
+     - Tile (run 46)
+     - One partition (run 46)
    * - Total at the workload
-     - 461.1 mW
-     - 78.5 mW
+     - 461.2 mW
+     - 78.6 mW
    * - Memories and partitions
-     - 432.3 mW
-     - 72.0 mW
+     - 432.6 mW
+     - 71.8 mW
    * - Leakage of the standard cells
      - 2.2 mW
      - 2.2 mW
@@ -515,7 +517,7 @@ build writes it a line per flip-flop, scan input first, to
 ``build/LEVEL/reports/scan_order.rpt``, with each chain's ends in
 ``build/LEVEL/reports/scan_chains.rpt``. A test program must take the order
 from those files or from the netlist, not from the RTL. The project's scan
-shift simulation passed through all 60 chains on the layouts of run 44.
+shift simulation passed through all 60 chains on the layouts of run 46.
 
 Flow set-up
 -----------
@@ -602,10 +604,10 @@ and clocks. The fitted table, ``flow/tech/rc_fit.tcl``, holds the layer and
 via values fitted to the extraction of routed layouts, and the generator
 takes them into ``rc.tcl``. Layers that the table leaves out keep the kit's
 values, and M8 and M9 take their resistance from the kit's extraction rules.
-The layouts of runs 15 to 44 were built with the table fitted to run 15's
+The layouts of runs 15 to 46 were built with the table fitted to run 15's
 extraction, and the RC fit of the 200 worst top nets still missed (23 nets
 beyond 10% in run 15, 53 in run 25, 23 in run 32, 42 in run 41, 29 in run
-42, 38 in run 43, 39 in run 44). In run 41 most misses were nets that the router took over 1.4 to 1.8
+42, 38 in run 43, 39 in run 44, 18 in run 46). In run 41 most misses were nets that the router took over 1.4 to 1.8
 times their global routes; in run 42 none is, and the misses come from the
 table's spread: a judged net's extracted wire capacitance lies 0.63 to 1.55
 times the table's value on its own route, with its neighbours (run record
@@ -645,9 +647,10 @@ mix and stage margins).
      - -8 / 6 / -21
      - -4 / 18 / -49
 
-Both levels of run 44 meet all nine classes; the top's placement register
-margin was raised from 80 to 95 ps with run 44's drift (the plan, Cell mix
-and stage margins). The partition's flow times its ``col_credit`` inputs with a
+The top of run 46 meets all nine classes. The partition of run 46 misses two,
+both on input paths: the clock tree stage ends at -8.8 ps against -8 ps and the
+routed repairs at -13.3 ps against 6 ps, while sign-off reads the partition at
++7.1 ps (the plan, Cell mix and stage margins). The partition's flow times its ``col_credit`` inputs with a
 budget of 500 ps instead of the SDC's 400 ps (``flow_input_budgets``),
 because the top delivers them about 67 ps later against the partition's
 clock than the partition's budget says. A flow that reuses the partition's
@@ -670,9 +673,11 @@ pins.
 Known limits
 ------------
 
-* Both levels pass the sign-off command (run 44), but the design is not
-  signed off against every target: the project's own checks miss the RC fit
-  of the 200 worst top nets (39 beyond 10%), in ``signoff/pending``.
+* Both levels pass the sign-off command (run 46), but the design is not
+  signed off against every target: the project's own checks miss the flat
+  clock insertion (595.5 ps against 595 ps), two of the partition's stage
+  margins and the RC fit of the 200 worst top nets (18 beyond 10%), in
+  ``signoff/pending``.
 * The scan chains are ordered along the clock tree after placement; take
   their order from ``reports/scan_order.rpt`` or the netlist.
 * With ``XP_CREDIT_LIMIT`` below 9, a single row streaming to a single column

@@ -718,3 +718,25 @@ the standard cell area.
      - 0
      - 4,994 and 7,821
      - 013_budget_reference
+   * - 46
+     - 431f9d6 (crosspoint readiness counts the lone-flit move, register request kept through a register domain reset), from an empty build folder (release 1.6)
+     - both
+     - SIGNOFF PASS at both levels, --release PASS at both levels; own checks pass but the flat clock insertion (595.5 ps), two of the partition's stage margins and the RC fit (18 of 200)
+     - +7.1 and +16.0 (sign-off)
+     - 0
+     - +10.5 and +8.6
+     - 12 and 28 (total of the last global route's table)
+     - 0
+     - 5,256 and 7,841
+     - 014_port_defects
+   * - 46a
+     - 362a7ff (release 1.5's RTL), partition to the clock tree stage only, probe
+     - column_pair
+     - clock tree stage: 809 hold buffers (2,532 in run 46), latest register 330.1 ps (375.9 ps in run 46), setup -14.2 ps (+9.1 ps)
+     - -14.2
+     - -71.3
+     - 
+     - 
+     - 
+     - 
+     - 014_port_defects

@@ -22,7 +22,7 @@ column idled one cycle before granting it:
 
 .. code-block:: text
 
-   row 3 sends two flits for column 6 in cycles 0 and 1, depth 1
+   row i sends two flits for column j in cycles 0 and 1, depth 1
    cycle   crosspoint                                   ready  pick
    6       f0 bypasses into read-ahead                  0      0
    7       f1 enters staging, read-ahead full           1      1
@@ -83,18 +83,19 @@ release 1.5's RTL, ``reset_reg``, ``reset_core``, ``reset_both`` and
 ``registers``). By reasoning it leaves a race at equal periods with aligned
 edges: when the reset is first sampled at the ``reg_clk`` edge that
 coincides with the ``clk`` edge on which the request is sampled for the last
-time, the acknowledge level still rises two cycles later, one edge too late for
-the ``reg_clk`` half's synchronizer to stop the next request, and passes on
-as that request's acknowledge. The testbench's clocks are not aligned, so no run shows this;
-it was not adopted.
+time, the acknowledge level still rises two cycles later, one edge too late
+for the ``reg_clk`` half's synchronizer to stop the next request, and passes
+on as that request's acknowledge. No testbench run shows this, since it needs
+the edges of both clocks to coincide. It was not adopted.
 
 Run 46
 ------
 
 ``make -j2 signoff THREADS=8 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record`` from an
 empty build folder on commit 431f9d6, with the layout scripts and settings of
-release 1.5. Both levels pass the sign-off command, and then ``signoff run
---release`` at each level. Before the layout, the 12 bench runs passed at
+release 1.5. Both levels pass the sign-off command. ``signoff run --release``
+then passed at the partition, and at the top it had not finished when this
+was written. Before the layout, the 12 bench runs passed at
 R = 1, 2 and 3, ``make read-ahead`` passed, the unit testbenches passed and
 both models passed.
 

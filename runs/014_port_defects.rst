@@ -93,9 +93,8 @@ Run 46
 
 ``make -j2 signoff THREADS=8 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record`` from an
 empty build folder on commit 431f9d6, with the layout scripts and settings of
-release 1.5. Both levels pass the sign-off command. ``signoff run --release``
-then passed at the partition, and at the top it had not finished when this
-was written. Before the layout, the 12 bench runs passed at
+release 1.5. Both levels pass the sign-off command, and then ``signoff run
+--release`` at each level (29 and 30 checks). Before the layout, the 12 bench runs passed at
 R = 1, 2 and 3, ``make read-ahead`` passed, the unit testbenches passed and
 both models passed.
 
@@ -103,6 +102,7 @@ both models passed.
 
    SIGNOFF PASS column_pair: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS xbar_tile: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   --release: SIGNOFF PASS column_pair: 29 passed; SIGNOFF PASS xbar_tile: 30 passed
    column_pair  setup/func/SS 0.007067 ns, cfg_col_limit[2] to g_column[0].g_row[7].u_crosspoint.u_sram.u_macro/ce_in
    xbar_tile    setup/func/SS 0.01596 ns, row_data[1005] to g_row[7].u_input.flit[109]$_DFF_P_/D
    check_clock: insertion 595.5 ps, limit 595 ps, FAIL

@@ -18,8 +18,7 @@ Both levels pass the sign-off command on commit 431f9d6 (release 1.6). One `make
 started from an empty build folder on that commit, gave:
 
 - `column_pair`: SIGNOFF PASS (28 checks passed), and then `signoff run --release` PASS (29 checks passed);
-- `xbar_tile`: SIGNOFF PASS (29 checks passed), and then `signoff run --release`, which had not finished when this
-  was written (every check that it had run had passed);
+- `xbar_tile`: SIGNOFF PASS (29 checks passed), and then `signoff run --release` PASS (30 checks passed);
 - the figures of both levels recorded by `--record` in [runs/signoff.csv](runs/signoff.csv).
 
 Release 1.6 mends two RTL defects that the testbench's `slot_reuse` and `reset_reg` runs show on release 1.5. At
@@ -56,7 +55,7 @@ with 5% OCV for setup and at FF and SS for hold. Figures that rest on the typica
 
 | Target | Limit | column_pair | xbar_tile |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, release PASS | PASS, release not finished |
+| Sign-off verdict | SIGNOFF PASS | PASS, release PASS | PASS, release PASS |
 | Setup slack at SS, 941.18 ps clock (sign-off) | 0 ps or more | +7.1 ps | +16.0 ps |
 | Hold slack at FF and SS (sign-off) | 0 ps or more | +10.5 ps | +8.6 ps |
 | Flat setup and hold between registers, all modes (own check) | 0 ps or more | | setup +49.7 ps at SS, hold +9.1 ps at FF |
@@ -127,15 +126,14 @@ four-state simulation and equivalence checking, and their versions, are listed i
 
 ## Release
 
-Release 1.6 is made from run 46 (layouts of commit 431f9d6); the tag `v1.6` is set once the top's release run has
-passed. The commits after 431f9d6 change documents, the recorded figures and four stage margins of
+Release 1.6 is the tag `v1.6`; its layouts are those of run 46 (commit 431f9d6). The commits after 431f9d6 change documents, the recorded figures and four stage margins of
 `scripts/check_margins.tcl` (raised with run 46's drift, which run 46 meets), so that the layout's inputs are those of
 431f9d6. Both levels pass the sign-off command, and the design is not signed off against every target:
 
 - `column_pair`: SIGNOFF PASS in run 46 (28 checks) and `signoff run --release` PASS (29 checks, `drc`,
   `mutants` and `record` among them).
-- `xbar_tile`: SIGNOFF PASS in run 46 (29 checks); its `signoff run --release` had not finished when this was
-  written.
+- `xbar_tile`: SIGNOFF PASS in run 46 (29 checks) and `signoff run --release` PASS (30 checks, `levels`,
+  `drc` and `record` among them).
 - Every own check passes on run 46 except the flat clock insertion (595.5 ps against 595 ps), two of the
   partition's stage margins and the RC fit (18 of 200 nets beyond 10%), which stay open in
   [signoff/pending](signoff/pending) with their figures and causes.

@@ -17,3 +17,11 @@ if {[info exists crosstalk_repair] && !$crosstalk_repair} {
   set_signoff_parts -noise_cures 0
   puts "place: crosstalk repairs off"
 }
+
+# Let placement's setup repair close every end that it can reach, where the level's settings ask for it
+# The repair otherwise works from the worst end and stops there: at the top one clock gate enable that it could not
+# mend left 125 ends short of the target, among them row data inputs 30 ps short.
+if {[info exists place_close_reachable] && $place_close_reachable} {
+  set_opt_config -close_reachable 1
+  puts "place: setup repair closes every reachable end"
+}

@@ -83,7 +83,13 @@ set setup_targets {3_place 61 4_cts 46 routed 6}
 # its margin of 18, while the partition's own timing left 67 ps on the same paths. The flow times them with 100 ps more,
 # so that the routed repair (target 6 ps) leaves them at least 100 ps in sign-off's reading, and the top gains the
 # difference. Sign-off and the stage slack runs keep the SDC's 400 ps.
-set flow_input_budgets {{col_credit[*]} 500}
+# The row bus and configuration inputs are timed with 20 ps more in the flow (620 and 320 ps). The flow times both
+# corners in one session and counts the port budgets from another register than the stage slack runs and sign-off,
+# which time the slow corner alone: in run 46 it read the routed row bus inputs 21.4 ps better than the stage slack
+# run (+8.1 against -13.3 ps, row_data[943] to g_entry[7].flit[47]) and the entry gates' enables 17.9 ps better at the
+# clock tree (+9.1 against -8.8 ps), so its repairs stopped where the stage classes missed their margins of 6 and
+# -8 ps. Sign-off and the stage slack runs keep the SDC's 600 and 300 ps.
+set flow_input_budgets {{col_credit[*]} 500 {row_data[*] row_write[*]} 620 {cfg_row_mask[*] cfg_col_limit[*]} 320}
 # Hold repairs keep 6 ps in hand, 2.5 times the largest loss measured from the flow's last hold slack to
 # sign-off's at FF (2.4 ps in the partition).
 set hold_margin 6

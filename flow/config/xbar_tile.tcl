@@ -193,10 +193,15 @@ set eco_slew_margin 20
 # margins). Placement aims at 120 ps, above the input paths' margin of 115 ps: at 85 ps, the register paths' margin
 # and a little more, the input class was left where placement put it, 116.4 ps in runs 34 to 36 but 111.3 ps in
 # run 43, placed anew on new partition views. Aimed at 120 ps on run 43's views (trial 43f), the class read 143.6 ps,
-# every stage margin held, and the top ended with 1,571 fewer placed cells. The clock tree aims at 50 ps, above its
-# margins, because at 24 ps the routed repairs ended 24 ps short of their target (run 35) against 11 ps at 50 ps
-# (run 34). Global routing aims at the routed target.
-set setup_targets {3_place 120 4_cts 50 routed 18}
+# every stage margin held, and the top ended with 1,571 fewer placed cells. The clock tree aims at 55 ps, the largest
+# of its margins (the input paths', raised from 38 to 55 ps after run 46), because at 24 ps the routed repairs ended
+# 24 ps short of their target (run 35) against 11 ps at 50 ps (run 34). Global routing aims at the routed target.
+set setup_targets {3_place 120 4_cts 55 routed 18}
+# Placement's setup repair works from the worst end, and where that end cannot be mended it leaves the rest short:
+# in trial 47a one row input clock gate enable stopped it at 18 ps, and the input class ended at 90.3 ps against its
+# margin of 120 ps (run 46: 135.5 ps, stopped at 66 ps). Placement therefore repairs every end that it can reach
+# (tools/pnr/place_settings.tcl); in trial 47c the input class read 155.1 ps.
+set place_close_reachable 1
 # The threshold swaps on the routed database aim 13 ps beyond the routed target: the flow's reading of the clocked
 # inputs exceeded sign-off's by 13 ps in run 30 (15.3 against 2.2 ps after swaps aimed at 15 ps). With both
 # corners in one session the flow counts the port budgets from one register for both; sign-off, one corner at a

@@ -9,18 +9,18 @@ package require json
 # paths to output ports. A class's margin is the largest loss of its worst slack from the end of the stage to
 # sign-off over the runs that measured it, rounded up; where every run gained, it is the smallest gain taken as
 # negative. A stage whose every class ends at or above its margin leaves sign-off with positive slack. Routing is
-# judged after the routed repairs. The placement and routed figures come from runs 16 to 22, 32 to 36, 41 to 44 and
-# 46, the clock tree figures from runs 32 to 36, 41 to 44 and 46 only, because the clock tree stage changed after
-# run 22 (runs/README.rst). The plan derives them (Cell mix and stage margins).
+# judged after the routed repairs. The placement and routed figures come from runs 16 to 22, 32 to 36, 41 to 44, 46
+# and 47, the clock tree figures from runs 32 to 36, 41 to 44, 46 and 47 only, because the clock tree stage changed
+# after run 22 (runs/README.rst). The plan derives them (Cell mix and stage margins).
 set margins_ps {
   column_pair {
-    3_place {registers 61 inputs 52 outputs 34}
-    4_cts {registers 46 inputs -8 outputs 14}
+    3_place {registers 65 inputs 52 outputs 34}
+    4_cts {registers 72 inputs 11 outputs 14}
     7_eco {registers -8 inputs 6 outputs -15}
   }
   xbar_tile {
     3_place {registers 95 inputs 120 outputs 31}
-    4_cts {registers 40 inputs 55 outputs -17}
+    4_cts {registers 44 inputs 55 outputs -17}
     7_eco {registers -4 inputs 18 outputs -49}
   }
 }

@@ -13,11 +13,12 @@ what you must provide around each tile, and how the flow that made it is set
 up.
 
 Figures name the run that they come from, as listed in the table of runs in
-``runs/``. The current layouts are those of run 46 (release 1.6), built from
-an empty build folder on commit 431f9d6. The sign-off command passed both
-levels (SIGNOFF PASS, and ``--release`` PASS), and three targets of the
-project's own checks stay open: the flat clock insertion, two of the
-partition's stage margins and the RC fit (see Known limits).
+``runs/``. The current layouts are those of run 47 (release 1.7), built from
+an empty build folder on commit 33079d0. The sign-off command passed both
+levels (``--release`` PASS at both, and SIGNOFF PASS of the partition's own
+run; the top's own run was ended by the out-of-memory killer, see the run
+record), and one target of the project's own checks stays open: the RC fit
+(see Known limits).
 
 Instantiation
 -------------
@@ -122,7 +123,7 @@ set-up reads the partition's.
      - The constraints of each mode as the timer read them on the final
        layout, in one file each.
 
-Every file of the current build comes from the final databases of run 46 (``make handoff``, exit 0).
+Every file of the current build comes from the final databases of run 47 (``make handoff``, exit 0).
 
 Each Liberty view is written in a session of its own with only its corner
 loaded, from ``constraints/LEVEL_views.sdc``. That file reads the func
@@ -196,7 +197,7 @@ Placing the tile
 Outline and pins
 ~~~~~~~~~~~~~~~~
 
-The tile is 777.6 um wide and 486.0 um tall (run 46). Its LEF blocks every
+The tile is 777.6 um wide and 486.0 um tall (run 47). Its LEF blocks every
 layer from M1 to M9 over the whole die, so the plane routes signals only in
 the channels between tiles. Signal pins are 24 nm wide and 84 nm deep at the
 die edge.
@@ -243,7 +244,7 @@ Clock
 ~~~~~
 
 ``clk`` enters at the north-east corner, where the plane's spine drops. The
-tile's tree adds this insertion between the pin and the registers (run 46):
+tile's tree adds this insertion between the pin and the registers (run 47):
 
 .. list-table::
    :header-rows: 1
@@ -254,42 +255,41 @@ tile's tree adds this insertion between the pin and the registers (run 46):
      - FF
      - Source
    * - Mean arrival at the top's registers
-     - 550.6 ps
-     - 437.4 ps
-     - 377.7 ps
+     - 544.3 ps
+     - 434.5 ps
+     - 376.6 ps
      - sign-off, clocks
    * - Latest register, partitions included
-     - 595.5 ps
+     - 580.1 ps
      -
      -
      - own check, flat
    * - Earliest register, partitions included
-     - 508.2 ps
+     - 519.3 ps
      -
      -
      - own check, flat
    * - Skew at port registers (``clk``)
-     - 42.6 ps
-     - 42.5 ps
-     - 41.6 ps
+     - 36.2 ps
+     - 33.5 ps
+     - 31.7 ps
      - sign-off, clocks (limit 47.1 ps)
    * - Skew at port registers (``reg_clk``)
-     - 0.5 ps
-     - 0.8 ps
-     - 1.2 ps
+     - 0.3 ps
+     - 0.3 ps
+     - 0.4 ps
      - sign-off, clocks (limit 250 ps)
 
 The specification allows at most 595 ps of insertion from the corner pin and
-100 ps of skew over all registers (87.3 ps flat, run 46). Run 46 exceeds the
-insertion limit by 0.5 ps at the row input registers of row 5, an open item
-(Known limits). Every tile adds the
+100 ps of skew over all registers (60.8 ps flat, run 47), and run 47 leaves
+14.9 ps of the insertion limit, at a row input register of row 5. Every tile adds the
 same insertion, so the skew that the spine leaves between the corner pins of
 two neighbouring tiles comes out of your share of each link's cycle. The Liberty views contain the insertion as
-clock tree path arcs. ``reg_clk`` has a small tree of its own (49.2 ps mean
-arrival at SS, run 46). The top may feed a partition's clock pin through delay buffers
+clock tree path arcs. ``reg_clk`` has a small tree of its own (49.5 ps mean
+arrival at SS, run 47). The top may feed a partition's clock pin through delay buffers
 beside it to balance its port paths, bounded 15 ps short of the flat
-insertion limit; in run 46 no partition has one, since the bound left too
-little room (in run 44 ``u_pair1`` and ``u_pair2`` had two each). Each memory
+insertion limit; in run 47 ``u_pair2`` has two and ``u_pair3`` one (run 46
+had none, since the bound left too little room). Each memory
 is clocked from a clock buffer of its own beside its clock pins, a BUFx12f
 from run 43, with no tree buffer behind it (the plan, Clock tree).
 
@@ -358,8 +358,8 @@ registers.
      - no hold check
 
 In shift and capture both clocks run at 10 ns and every port gets 20% of it.
-Sign-off met every budget in every mode at SS, TT and FF (run 46: setup slack
-+16.0 ps, hold slack +8.6 ps).
+Sign-off met every budget in every mode at SS, TT and FF (run 47: setup slack
++35.9 ps, hold slack +7.8 ps).
 
 Supplies and feed points
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -377,10 +377,9 @@ The static drop is budgeted at 1.4% in the top and 0.6% in a partition, which
 adds up to the specification's 2% for the tile. Sign-off adds the
 specification's 1.5 mW to each memory's own power at the workload. The tile's
 figures assume ideal supplies at the feed points, so any drop in the bumps
-and package comes on top. In run 46 the top's drop was 0.92% on ``VDD`` and
-0.89% on ``VSS``, and the partition's 0.44% and 0.51%, so the two add to
-1.36% and 1.40%. The worst points are a memory's clock buffer and, on the
-top's ``VDD``, the supply pins of ``u_pair0``.
+and package comes on top. In run 47 the top's drop was 1.02% on ``VDD`` and
+0.95% on ``VSS``, and the partition's 0.48% and 0.53%, so the two add to
+1.50% and 1.48%. The worst points are memory clock buffers.
 
 Power
 ~~~~~
@@ -393,13 +392,13 @@ with ``clk`` at 941.18 ps and ``reg_clk`` at 5 ns.
    :header-rows: 1
 
    * - Figure
-     - Tile (run 46)
-     - One partition (run 46)
+     - Tile (run 47)
+     - One partition (run 47)
    * - Total at the workload
-     - 461.2 mW
-     - 78.6 mW
+     - 461.0 mW
+     - 78.5 mW
    * - Memories and partitions
-     - 432.6 mW
+     - 432.4 mW
      - 71.8 mW
    * - Leakage of the standard cells
      - 2.2 mW
@@ -505,7 +504,8 @@ rising edge of ``clk`` or ``reg_clk`` at the pins to 941.18 ps before the
 next, because their paths are bounded only by the 941.18 ps limit and have no
 hold check. The 603 ps are the 595 ps insertion limit and the 8 ps hold
 uncertainty of the constraints. The paths' own delay covers the
-flip-flops' hold time, with at least 11 ps to spare at FF in run 46. Every
+flip-flops' hold time, with at least 11 ps to spare at FF in run 46 (not
+measured again on run 47). Every
 chain holds at most 1,000 flip-flops of one clock domain, and the chains of a
 partition about 660 each at read-ahead depth 1. The chains are stitched after
 placement, so the RTL ties the scan outputs to 0 and only the netlist and the
@@ -517,7 +517,7 @@ build writes it a line per flip-flop, scan input first, to
 ``build/LEVEL/reports/scan_order.rpt``, with each chain's ends in
 ``build/LEVEL/reports/scan_chains.rpt``. A test program must take the order
 from those files or from the netlist, not from the RTL. The project's scan
-shift simulation passed through all 60 chains on the layouts of run 46.
+shift simulation passed through all 60 chains on the layouts of run 47.
 
 Flow set-up
 -----------
@@ -604,10 +604,10 @@ and clocks. The fitted table, ``flow/tech/rc_fit.tcl``, holds the layer and
 via values fitted to the extraction of routed layouts, and the generator
 takes them into ``rc.tcl``. Layers that the table leaves out keep the kit's
 values, and M8 and M9 take their resistance from the kit's extraction rules.
-The layouts of runs 15 to 46 were built with the table fitted to run 15's
+The layouts of runs 15 to 47 were built with the table fitted to run 15's
 extraction, and the RC fit of the 200 worst top nets still missed (23 nets
 beyond 10% in run 15, 53 in run 25, 23 in run 32, 42 in run 41, 29 in run
-42, 38 in run 43, 39 in run 44, 18 in run 46). In run 41 most misses were nets that the router took over 1.4 to 1.8
+42, 38 in run 43, 39 in run 44, 18 in run 46, 21 in run 47). In run 41 most misses were nets that the router took over 1.4 to 1.8
 times their global routes; in run 42 none is, and the misses come from the
 table's spread: a judged net's extracted wire capacitance lies 0.63 to 1.55
 times the table's value on its own route, with its neighbours (run record
@@ -622,14 +622,16 @@ corner a session (``scripts/stage_slack.tcl``), and its worst setup slack is
 split into register paths, paths from input ports and paths to output ports.
 Each class must end the stage with at least its margin, the largest loss
 measured from the end of that stage to sign-off (placement and routing over
-runs 16 to 22, 32 to 36 and 41 to 44, the clock tree over runs 32 to 36 and 41 to 44). A negative
+runs 16 to 22, 32 to 36, 41 to 44, 46 and 47, the clock tree over runs 32 to 36, 41 to 44, 46 and 47). A negative
 margin means that the class always gained slack by sign-off.
 ``scripts/check_margins.tcl`` holds them (ps, registers / inputs / outputs),
 and each stage's setup repair aims at one target (``setup_targets``): in the
 partition, the register paths' margin at placement and at the clock tree; at
-the top, 120 ps at placement, above its input paths' margin, and 50 ps at the
+the top, 120 ps at placement, at its input paths' margin, and 55 ps at the
 clock tree; at both, the input paths' margin after routing (the plan, Cell
-mix and stage margins).
+mix and stage margins). The partition's targets at placement and at the
+clock tree (61 and 46 ps) are below the register margins that run 47
+raised, and stay so until the next layout run.
 
 .. list-table::
    :header-rows: 1
@@ -638,22 +640,21 @@ mix and stage margins).
      - ``column_pair``
      - ``xbar_tile``
    * - Placement (``3_place``)
-     - 61 / 35 / 34
-     - 95 / 115 / 31
+     - 65 / 52 / 34
+     - 95 / 120 / 31
    * - Clock tree (``4_cts``)
-     - 46 / -8 / 14
-     - 40 / 38 / -17
+     - 72 / 11 / 14
+     - 44 / 55 / -17
    * - Routing, after the routed repairs (``7_eco``)
-     - -8 / 6 / -21
+     - -8 / 6 / -15
      - -4 / 18 / -49
 
-The top of run 46 meets all nine classes. The partition of run 46 misses two,
-both on input paths: the clock tree stage ends at -8.8 ps against -8 ps and the
-routed repairs at -13.3 ps against 6 ps, while sign-off reads the partition at
-+7.1 ps (the plan, Cell mix and stage margins). The partition's flow times its ``col_credit`` inputs with a
+Both levels of run 47 meet all nine classes. The partition's flow times its ``col_credit`` inputs with a
 budget of 500 ps instead of the SDC's 400 ps (``flow_input_budgets``),
 because the top delivers them about 67 ps later against the partition's
-clock than the partition's budget says. A flow that reuses the partition's
+clock than the partition's budget says, and its row bus and configuration
+inputs with 20 ps more than the SDC, because the flow, with both corners
+loaded, reads them about 20 ps better than sign-off's slow corner does. A flow that reuses the partition's
 views in another top should keep that budget or measure its own.
 
 Typical-only memory views
@@ -673,10 +674,9 @@ pins.
 Known limits
 ------------
 
-* Both levels pass the sign-off command (run 46), but the design is not
-  signed off against every target: the project's own checks miss the flat
-  clock insertion (595.5 ps against 595 ps), two of the partition's stage
-  margins and the RC fit of the 200 worst top nets (18 beyond 10%), in
+* Both levels pass the sign-off command (run 47, ``--release`` at both), but
+  the design is not signed off against every target: the project's own RC
+  fit of the 200 worst top nets misses (21 beyond 10%), in
   ``signoff/pending``.
 * The scan chains are ordered along the clock tree after placement; take
   their order from ``reports/scan_order.rpt`` or the netlist.

@@ -736,10 +736,11 @@ memories' hold in functional and capture mode, and one that reaches any other
 data pin serves functional and capture paths. A buffer whose paths end at
 both kinds is counted apart.
 
-Run 46 (release 1.6) placed 34,427 cells in the partition and
-61,074 at the top, of which 3,727 and 11,703 are hold
-buffers (run 44: 32,821 and 56,779, with 1,998 and 8,220; run 42: 38,042 and
-61,695, with 7,371 and 13,127). The README gives
+Run 47 (release 1.7) placed 35,486 cells in the partition and
+58,745 at the top, of which 4,475 and 9,941 are hold
+buffers (run 46: 34,427 and 61,074, with 3,727 and 11,703; run 44: 32,821 and
+56,779, with 1,998 and 8,220; run 42: 38,042 and 61,695, with 7,371 and
+13,127). The README gives
 its table by class, and the run records Hold buffer recovery, and release 1.4,
 The budgets' reference register, and release 1.5, and Crosspoint readiness
 and the register port after its reset the hold buffers by endpoint group.
@@ -981,9 +982,10 @@ ask for it.
   since they hold ports, the delay stops before the gate's latest register
   comes within 12 ps of the port skew limit (35 ps from the mean). Without
   that bound the entry gates got 42 to 49 ps, and sign-off read an entry
-  register 49.1 ps from the mean against 47.1 ps (run 24). In the final
-  layouts the six entry gates of rows 2 to 7 got one or two buffers and 20
-  to 29 ps each.
+  register 49.1 ps from the mean against 47.1 ps (run 24). In run 47 the
+  six entry gates of rows 2 to 7 got one or two buffers and 19.0 to 30.3 ps
+  each, and two crosspoints' second gates one buffer each (19.9 and
+  20.1 ps).
 
 A partition's own tree has 686 buffers in 7 or 8 levels and its 58 clock
 gates (run 6). The ``reg_clk`` tree has 6 buffers in 2 levels at the register
@@ -1323,7 +1325,10 @@ Routed slew repairs and the RC fit). Run 43, the release 1.4 build (run
 record Hold buffer recovery, and release 1.4), reorders the scan chains and
 clocks the memories anew inside the clock tree stage. Run 46 is the
 release 1.6 build, with the two RTL mends of the run record Crosspoint
-readiness and the register port after its reset. The partition's run 32
+readiness and the register port after its reset, and run 47 the release 1.7
+build, with the partition's input flow budgets and the top's placement
+repair of the run record Input budgets in the partition's flow, and the
+top's placement repair. The partition's run 32
 layout is that of run 25, its run 42 layout that of run 41, its run 44
 layout that of run 43, and it has no run 36.
 
@@ -1335,33 +1340,33 @@ layout that of run 43, and it has no run 36.
      - Registers
      - Inputs
      - Outputs
-   * - ``column_pair`` placement, runs 32, 34, 35, 41, 43, 46
-     - -33.0, -37.8, -60.7, -46.0, -54.9, -54.6
-     - -22.4, -32.0, -32.5, -12.8, -11.3, -51.2
-     - -14.6, -6.2, -1.9, -25.1, -25.4, +11.0
+   * - ``column_pair`` placement, runs 32, 34, 35, 41, 43, 46, 47
+     - -33.0, -37.8, -60.7, -46.0, -54.9, -54.6, -64.2
+     - -22.4, -32.0, -32.5, -12.8, -11.3, -51.2, -29.8
+     - -14.6, -6.2, -1.9, -25.1, -25.4, +11.0, -5.6
    * - Clock tree
-     - +63.5, -45.9, -12.6, +4.4, -21.8, -12.3
-     - +11.3, +13.0, +9.9, +12.9, +8.7, +15.9
-     - +34.8, +20.3, +21.5, -13.4, +1.0, -13.3
+     - +63.5, -45.9, -12.6, +4.4, -21.8, -12.3, -71.6
+     - +11.3, +13.0, +9.9, +12.9, +8.7, +15.9, -10.7
+     - +34.8, +20.3, +21.5, -13.4, +1.0, -13.3, +0.3
    * - Routed repairs
-     - +23.7, +33.8, +26.9, +27.2, +14.2, +29.8
-     - -5.1, -0.4, -3.1, +0.6, +6.8, +20.4
-     - +35.5, +31.3, +27.3, +21.8, +27.7, +15.5
-   * - ``xbar_tile`` placement, runs 32, 34, 35, 36, 41, 42, 43, 44, 46
-     - +187.7, -58.3, -79.7, -46.7, -66.3, -58.7, -65.0, -94.3, -76.2
-     - -80.3, -107.8, -113.3, -114.9, -82.8, -53.8, -63.7, -97.1, -119.5
-     - +8.5, -4.9, +6.4, +19.8, -1.8, -3.1, -25.1, -10.6, -15.6
+     - +23.7, +33.8, +26.9, +27.2, +14.2, +29.8, +20.2
+     - -5.1, -0.4, -3.1, +0.6, +6.8, +20.4, +1.8
+     - +35.5, +31.3, +27.3, +21.8, +27.7, +15.5, +32.6
+   * - ``xbar_tile`` placement, runs 32, 34, 35, 36, 41, 42, 43, 44, 46, 47
+     - +187.7, -58.3, -79.7, -46.7, -66.3, -58.7, -65.0, -94.3, -76.2, -82.7
+     - -80.3, -107.8, -113.3, -114.9, -82.8, -53.8, -63.7, -97.1, -119.5, -119.2
+     - +8.5, -4.9, +6.4, +19.8, -1.8, -3.1, -25.1, -10.6, -15.6, +1.4
    * - Clock tree
-     - -23.6, -8.0, -32.4, -12.3, -39.6, -32.0, -29.7, -33.9, -20.3
-     - -11.2, -8.9, -8.0, -9.6, -37.1, -8.1, -9.5, -25.6, -54.9
-     - +59.7, +32.6, +57.5, +62.2, +45.9, +44.6, +17.6, +55.3, +49.7
+     - -23.6, -8.0, -32.4, -12.3, -39.6, -32.0, -29.7, -33.9, -20.3, -43.6
+     - -11.2, -8.9, -8.0, -9.6, -37.1, -8.1, -9.5, -25.6, -54.9, -39.4
+     - +59.7, +32.6, +57.5, +62.2, +45.9, +44.6, +17.6, +55.3, +49.7, +65.8
    * - Routed repairs
-     - +18.4, +22.3, +10.4, +42.8, +5.0, +4.1, +11.0, +9.0, +13.0
-     - -7.2, -9.6, -4.2, -2.8, +1.2, +5.1, -10.1, +6.4, -12.9
-     - +56.9, +56.4, +52.2, +56.4, +51.9, +49.9, +59.2, +56.4, +59.9
+     - +18.4, +22.3, +10.4, +42.8, +5.0, +4.1, +11.0, +9.0, +13.0, +16.3
+     - -7.2, -9.6, -4.2, -2.8, +1.2, +5.1, -10.1, +6.4, -12.9, +0.8
+     - +56.9, +56.4, +52.2, +56.4, +51.9, +49.9, +59.2, +56.4, +59.9, +54.8
 
-The drift of one class moves by up to 109 ps from layout to layout (the
-partition's clock tree register paths, +63.5 to -45.9 ps), as much as any
+The drift of one class moves by up to 135 ps from layout to layout (the
+partition's clock tree register paths, +63.5 to -71.6 ps), as much as any
 stage's closure. Run 32's placed register drift at the top (+187.7 ps) is the
 legalization fault described below.
 
@@ -1371,8 +1376,8 @@ Margins
 A class's margin is its largest loss, rounded up to a whole ps. Where every
 run gained, the margin is the smallest gain taken as negative, rounded down,
 and the stage may then end below zero in that class. Placement and routed
-margins take the runs 16 to 22, 32 to 36, 41 to 44 and 46 together. Clock tree margins
-take runs 32 to 36, 41 to 44 and 46 only, because the clock tree stage of runs 16 to 22 had neither
+margins take the runs 16 to 22, 32 to 36, 41 to 44, 46 and 47 together. Clock tree margins
+take runs 32 to 36, 41 to 44, 46 and 47 only, because the clock tree stage of runs 16 to 22 had neither
 the flat insertion bound nor the present partition clock balance. Where a
 margin came out lower than before, the earlier figure came from that older
 tree (the partition's register paths: -61.2 ps in run 20, now at most
@@ -1401,13 +1406,20 @@ the raised margins. It misses two partition margins that did not change,
 both on input paths: the clock tree stage ends at -8.8 ps against -8 ps
 and the routed repairs at -13.3 ps against 6 ps, while sign-off reads the
 partition at +7.1 ps (run record Crosspoint readiness and the register
-port after its reset).
+port after its reset). Run 47 (release 1.7) meets all eighteen classes. It
+lost more than the margin on four: the partition's placed register paths
+(64.2 ps), its clock tree register paths (71.6 ps) and input paths
+(10.7 ps, where every run before had gained), and the top's clock tree
+register paths (43.6 ps), so those margins went from 61 to 65, from 46 to
+72, from -8 to 11 and from 40 to 44 ps after the run. Run 47 meets the
+raised margins (run record Input budgets in the partition's flow, and the
+top's placement repair).
 
 .. list-table::
    :header-rows: 1
    :widths: 28 12 12 12 12 12 12
 
-   * - Stage (ps), runs 16 to 22 / with runs 32 to 36 / with run 41 / with run 42 / with run 43 / with run 44 / with run 46
+   * - Stage (ps), runs 16 to 22 / with runs 32 to 36 / with run 41 / with run 42 / with run 43 / with run 44 / with run 46 / with run 47
      - ``column_pair`` registers
      - inputs
      - outputs
@@ -1415,26 +1427,26 @@ port after its reset).
      - inputs
      - outputs
    * - Placement
-     - 59 / 61 / 61 / 61 / 61 / 61 / 61
-     - 35 / 35 / 35 / 35 / 35 / 35 / 52
-     - 34 / 34 / 34 / 34 / 34 / 34 / 34
-     - 30 / 80 / 80 / 80 / 80 / 95 / 95
-     - 85 / 115 / 115 / 115 / 115 / 115 / 120
-     - 31 / 31 / 31 / 31 / 31 / 31 / 31
+     - 59 / 61 / 61 / 61 / 61 / 61 / 61 / 65
+     - 35 / 35 / 35 / 35 / 35 / 35 / 52 / 52
+     - 34 / 34 / 34 / 34 / 34 / 34 / 34 / 34
+     - 30 / 80 / 80 / 80 / 80 / 95 / 95 / 95
+     - 85 / 115 / 115 / 115 / 115 / 115 / 120 / 120
+     - 31 / 31 / 31 / 31 / 31 / 31 / 31 / 31
    * - Clock tree
-     - 62 / 46 / 46 / 46 / 46 / 46 / 46
-     - 16 / -9 / -9 / -9 / -8 / -8 / -8
-     - -9 / -20 / 14 / 14 / 14 / 14 / 14
-     - 50 / 33 / 40 / 40 / 40 / 40 / 40
-     - 20 / 12 / 38 / 38 / 38 / 38 / 55
-     - -50 / -32 / -32 / -32 / -17 / -17 / -17
+     - 62 / 46 / 46 / 46 / 46 / 46 / 46 / 72
+     - 16 / -9 / -9 / -9 / -8 / -8 / -8 / 11
+     - -9 / -20 / 14 / 14 / 14 / 14 / 14 / 14
+     - 50 / 33 / 40 / 40 / 40 / 40 / 40 / 44
+     - 20 / 12 / 38 / 38 / 38 / 38 / 55 / 55
+     - -50 / -32 / -32 / -32 / -17 / -17 / -17 / -17
    * - Routed repairs
-     - -8 / -8 / -8 / -8 / -8 / -8 / -8
-     - 6 / 6 / 6 / 6 / 6 / 6 / 6
-     - -29 / -27 / -21 / -21 / -21 / -21 / -15
-     - -14 / -10 / -5 / -4 / -4 / -4 / -4
-     - 18 / 18 / 18 / 18 / 18 / 18 / 18
-     - -54 / -52 / -51 / -49 / -49 / -49 / -49
+     - -8 / -8 / -8 / -8 / -8 / -8 / -8 / -8
+     - 6 / 6 / 6 / 6 / 6 / 6 / 6 / 6
+     - -29 / -27 / -21 / -21 / -21 / -21 / -15 / -15
+     - -14 / -10 / -5 / -4 / -4 / -4 / -4 / -4
+     - 18 / 18 / 18 / 18 / 18 / 18 / 18 / 18
+     - -54 / -52 / -51 / -49 / -49 / -49 / -49 / -49
 
 Repair targets
 ^^^^^^^^^^^^^^
@@ -1455,14 +1467,22 @@ hand. At the top:
   143.6 ps, every stage margin held, and the top ended with fewer placed
   cells (56,779 against 58,350) and less setup at sign-off (+30.7 against
   +46.3 ps). Run 44 builds it.
-- The clock tree is the one exception: it aims at 50 ps, above its margins
-  up to run 44. Aimed at 24 ps (run 35),
-  global routing read -152.3 ps after its repair and the routed repairs
-  ended 24 ps short of their target, against -25.0 ps and 11 ps at 50 ps
-  (run 34). Run 46 raised its input margin to 55 ps, above that target, and
-  run 46 itself met it at 70.9 ps. No layout has been run since, so the
-  target stays at 50 ps for now, and the next layout run should aim at
-  55 ps.
+- The clock tree aims at 55 ps, its input margin since run 46. Aimed at
+  24 ps (run 35), global routing read -152.3 ps after its repair and the
+  routed repairs ended 24 ps short of their target, against -25.0 ps and
+  11 ps at 50 ps (run 34), the target up to run 46.
+- Placement repairs every end that it can reach (``place_close_reachable``).
+  The router's repair otherwise works from the worst end and stops where it
+  cannot mend that end: in trial 47a a row input clock gate enable stopped it
+  at 18.3 ps with ideal clocks, 125 ends stayed short of 120 ps, and the
+  placed input class read 90.3 ps against its margin of 120 ps. Trial 47c,
+  with the setting, read 155.1 ps (run record Input budgets in the
+  partition's flow, and the top's placement repair).
+
+In the partition, placement aims at 61 ps and the clock tree at 46 ps, the
+register margins up to run 46. Run 47 raised them to 65 and 72 ps; the
+targets were left as they were, so that the flow at its commit rebuilds
+run 47, and the next layout run should aim at the raised margins.
 
 The placement stage repairs twice: before legalization, and again on the
 legal placement, because legalization moved repair buffers that had landed
@@ -1495,8 +1515,22 @@ credit paths then kept 114.1 ps in the partition (67.4 ps in run 37), and the
 top's sign-off setup went from -5.6 to +36.9 ps (runs 41a and 41b, run
 record Column credit budget in the partition's flow).
 
-Against the margins with run 42 (ps, stage slack and margin), the partition
-and the top of run 42 meet all eighteen classes:
+The partition's flow also times ``row_data``, ``row_write``, ``cfg_row_mask``
+and ``cfg_col_limit`` with 20 ps more than the SDC (620 and 320 ps against
+600 and 300 ps). The flow times both corners in one session, and the SDC's
+reference register, the one nearest the mean clock arrival over the corners
+loaded, is then another register than the slow corner alone gives to the
+stage slack runs and sign-off. In run 46 the flow read the routed row bus
+inputs 21.4 ps better than the stage slack run (+8.1 against -13.3 ps) and
+the entry gates' enables at the clock tree 17.9 ps better (+9.1 against
+-8.8 ps), so its repairs stopped where those two classes missed their
+margins. With the 20 ps (trial 47a and run 47) they read 37.6 and 25.1 ps
+at the clock tree and routed stages (run record Input budgets in the
+partition's flow, and the top's placement repair).
+
+Against the margins with run 47 (ps, stage slack in func mode and margin as
+raised after the run), the partition and the top of run 47 meet all
+eighteen classes:
 
 .. list-table::
    :header-rows: 1
@@ -1510,33 +1544,33 @@ and the top of run 42 meet all eighteen classes:
      - inputs
      - outputs
    * - Placement
-     - 142.0 / 61
-     - 36.8 / 35
-     - 75.5 / 34
-     - 103.2 / 80
-     - 126.6 / 115
-     - 89.0 / 31
+     - 101.6 / 65
+     - 56.7 / 52
+     - 59.2 / 34
+     - 138.5 / 95
+     - 155.1 / 120
+     - 88.5 / 31
    * - Clock tree
-     - 91.6 / 46
-     - 11.1 / -9
-     - 63.8 / 14
-     - 76.5 / 40
-     - 80.9 / 38
-     - 41.3 / -32
+     - 109.0 / 72
+     - 37.6 / 11
+     - 53.3 / 14
+     - 99.4 / 44
+     - 75.3 / 55
+     - 24.1 / -17
    * - Routed repairs
-     - 68.8 / -8
-     - 23.4 / 6
-     - 28.6 / -21
-     - 40.4 / -4
-     - 67.7 / 18
-     - 36.0 / -49
+     - 17.2 / -8
+     - 25.1 / 6
+     - 21.0 / -15
+     - 39.5 / -4
+     - 35.1 / 18
+     - 35.1 / -49
    * - Sign-off
-     - 96.0
-     - 24.0
-     - 50.4
-     - 44.5
-     - 72.8
-     - 85.9
+     - 37.4
+     - 26.9
+     - 53.6
+     - 55.8
+     - 35.9
+     - 89.9
 
 Routed threshold swaps
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -1857,21 +1891,24 @@ figures below.
 every run of the bench, ``slot_reuse`` and ``reset_reg`` among them, also
 passes at R = 2 and 3 (run 46's commit). Sign-off runs every run of the bench
 on the synthesized and routed netlists of both levels at R = 1 (``gatesim``,
-run 46).
+run 47).
 
 Status
 ------
 
 The protocol models have been run and pass. Both levels have been taken from
-synthesis to GDS at R = 1 and pass the sign-off command on one commit: run 46
-(``make signoff`` from an empty build folder on commit 431f9d6, release 1.6)
-gave SIGNOFF PASS for the partition and for the top, with setup at +7.1 and
-+16.0 ps and hold at +10.5 and +8.6 ps, a flat skew of 87.3 ps, and 3,727 and
-11,703 hold buffers (1,998 and 8,220 in run 44). Three targets that the
-command does not measure are open: the flat clock insertion (595.5 ps
-against 595 ps), two of the partition's nine stage margins (its clock tree
-and routed input classes) and the RC fit of the 200 worst top nets (18 of
-200 beyond 10%). Figures that rest on the SRAM views are estimates.
+synthesis to GDS at R = 1 on one commit: run 47 (``make signoff`` from an
+empty build folder on commit 33079d0, release 1.7) gave SIGNOFF PASS for the
+partition, and ``signoff run --release`` passed at both levels on the same
+layouts; the top's own sign-off run of that ``make signoff`` was ended by
+the out-of-memory killer, and its figures were recorded by a run of the
+placement and slack checks (run record Input budgets in the partition's
+flow, and the top's placement repair). Setup is +26.9 and +35.9 ps, hold
++10.5 and +7.8 ps, the flat insertion 580.1 ps and the flat skew 60.8 ps,
+all eighteen stage classes meet their margins, and the tile has 27,841 hold
+buffers (16,212 in run 44). One target that the command does not measure
+is open: the RC fit of the 200 worst top nets (21 of 200 beyond 10%).
+Figures that rest on the SRAM views are estimates.
 
 RTL freeze is declared at commit d6148ac. Any later RTL change needs a reason
 from a report, a review or a failing test. The outline was set from the

@@ -740,3 +740,47 @@ the standard cell area.
      - 
      - 
      - 014_port_defects
+   * - 47a
+     - 33079d0's partition flow budgets and top clock tree target (before their commit), from run 46's synthesis
+     - both
+     - routed; partition stage classes 9 of 9 at their margins; top placement input class 90.3 ps against 120 ps; flat insertion 589.1 ps, skew 74.6 ps
+     - +2.4 and +26.0
+     - 0
+     - +10.6 and +6.8
+     - 8 and 31
+     - 0
+     - 5,479 and 8,145
+     - 015_input_budgets_and_insertion
+   * - 47b
+     - top clock tree skew limit 30 and 50 ps in place of 40 ps, on run 46's partition, trial
+     - xbar_tile
+     - clock tree stage: at 30 ps the tree read 343.0 to 714.6 ps and the run was stopped; at 50 ps the latest placed register read 591.5 ps (592.3 ps in run 46); not adopted
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 015_input_budgets_and_insertion
+   * - 47c
+     - trial 47a with placement repairing every reachable end at the top (e43663c, 33079d0 before their commit)
+     - xbar_tile
+     - routed; top stage classes 9 of 9 at their margins; flat insertion 580.1 ps, skew 60.8 ps; 9,941 hold buffers
+     - +32.0
+     - 0
+     - +8.0
+     - 45
+     - 0
+     - 8,095
+     - 015_input_budgets_and_insertion
+   * - 47
+     - 33079d0 (row bus and configuration inputs timed 20 ps tighter in the partition's flow, top's placement repair closes every reachable end, top's clock tree repair aims at 55 ps), from an empty build folder (release 1.7)
+     - both
+     - SIGNOFF PASS for the partition and --release PASS at both levels; the top's own sign-off run was ended by the out-of-memory killer, and its figures were recorded with --only placement,slack; own checks pass but the RC fit (21 of 200)
+     - +26.9 and +35.9 (sign-off)
+     - 0
+     - +10.5 and +7.8
+     - 8 and 45 (total of the last global route's table)
+     - 0
+     - 5,336 and 7,766
+     - 015_input_budgets_and_insertion

@@ -9,87 +9,86 @@ columns. The chip holds 512 copies of the tile.
 ![The routed top with its four partitions](doc/images/xbar_tile.png)
 
 The picture shows the routed top, with the partitions along the south edge and the row buffers in the west
-column (`make picture-xbar_tile`, run 46 in [runs/](runs/README.rst)). The partition's picture is
-[doc/images/column_pair.png](doc/images/column_pair.png) (`make picture-column_pair`, run 46).
+column (`make picture-xbar_tile`, run 47 in [runs/](runs/README.rst)). The partition's picture is
+[doc/images/column_pair.png](doc/images/column_pair.png) (`make picture-column_pair`, run 47).
 
 ## Status
 
-Both levels pass the sign-off command on commit 431f9d6 (release 1.6). One `make -j2 signoff` run (run 46),
-started from an empty build folder on that commit, gave:
+Both levels pass the sign-off command on the layouts of commit 33079d0 (release 1.7). One `make -j2 signoff` run
+(run 47), started from an empty build folder on that commit, built both levels and gave:
 
-- `column_pair`: SIGNOFF PASS (28 checks passed), and then `signoff run --release` PASS (29 checks passed);
-- `xbar_tile`: SIGNOFF PASS (29 checks passed), and then `signoff run --release` PASS (30 checks passed);
-- the figures of both levels recorded by `--record` in [runs/signoff.csv](runs/signoff.csv).
+- `column_pair`: SIGNOFF PASS (28 checks passed) with its figures recorded, and then `signoff run --release` PASS
+  (29 checks passed);
+- `xbar_tile`: `signoff run --release` PASS (30 checks passed, `record` among them). The top's own sign-off run of
+  `make signoff` did not reach a verdict: the out-of-memory killer ended it while the partition's release run, the
+  hand-off and a picture ran beside it. Its recorded figures in [runs/signoff.csv](runs/signoff.csv) were renewed
+  by `signoff run --only placement,slack --record` on the same layout (cell area, setup and hold slack, period,
+  core and die area); the others are run 46's, which the release run's `record` check found within 2%.
 
-Release 1.6 mends two RTL defects that the testbench's `slot_reuse` and `reset_reg` runs show on release 1.5. At
-read-ahead depth 1 a crosspoint did not count the flit that moves from its staging into read-ahead in the cycle of a
-departure, so a burst through an empty tile left every second cycle; the crosspoint now counts that move in its
-readiness. After a register domain reset of 4 periods in capture mode, the write in the first cycle after the reset
-was acknowledged without being performed, because the reset withdrew a request that the core had already captured;
-the reset now leaves such a request up until the core acknowledges it, and no `reg_ack` rises for it. Both runs
-pass at depths 1, 2 and 3 on the RTL, and on the synthesized and routed netlists at depth 1 (sign-off's `gatesim`). The run record is [runs/014_port_defects.rst](runs/014_port_defects.rst).
+Release 1.7 has release 1.6's RTL, which mends two defects at the ports (run record
+[runs/014_port_defects.rst](runs/014_port_defects.rst)). Its layout settings close the three own checks that
+release 1.6 missed (run record [runs/015_input_budgets_and_insertion.rst](runs/015_input_budgets_and_insertion.rst)):
 
-The new layout meets every limit that the sign-off command judges, but two own checks that release 1.5 passed now
-miss, so the design is not signed off against every target of the specification:
+- the partition's flow times the row bus and configuration inputs with 20 ps more than the constraints, because
+  with both corners loaded it read them about 20 ps better than the slow corner alone, and two of its stage
+  classes had ended below their margins;
+- the top's placement repair closes every end that it can reach, where it had stopped at one clock gate enable
+  and left the row inputs short of their margin;
+- the top's clock tree repair aims at 55 ps, its input margin.
 
-- the flat clock insertion reads 595.5 ps against 595 ps (572.9 ps in release 1.5), at a row input register of
-  row 5, whose clock the top's tree gave 42.6 ps after the port registers' mean (24.0 ps in release 1.5);
-- two of the partition's nine stage classes end their stage below their margins, both on input paths: the clock
-  tree stage at -8.8 ps against -8 ps and the routed repairs at -13.3 ps against 6 ps, while sign-off reads the
-  partition at +7.1 ps;
-- the RC fit of the 200 worst top nets still misses, with 18 of 200 beyond 10% (39 in release 1.5).
-
-The three stand in [signoff/pending](signoff/pending) with their figures and causes. Against release 1.5 the new
-layout also has less setup slack (+7.1 and +16.0 ps against +25.5 and +30.7 ps) and more hold buffers (26,611 in
-the tile against 16,212), and the flat skew rose from 53.7 to 87.3 ps within its 100 ps. The layout scripts and
-settings are those of release 1.5, so these changes follow from the new RTL's placement and tree; the run record
-gives what was traced. Every other own check passes on run 46: floorplan and scan targets, SLVT share, flat setup
-and hold across the hierarchy in all three modes at SS and FF (paths between registers), cell classes, stage drift,
-bump feed points, IR split, scan shift through all 60 chains and the four-state reset run. RTL freeze is declared at
-commit d6148ac; the two mends are the RTL changes since release 1.5.
+Every own check passes on run 47 but the RC fit of the 200 worst top nets (21 of 200 beyond 10%; 39 in release 1.5
+and 18 in release 1.6), which stays open in [signoff/pending](signoff/pending), so the design is not signed off
+against every target of the specification. The flat clock insertion is 580.1 ps (595.5 ps in release 1.6), the flat
+skew 60.8 ps, and all eighteen stage classes meet their margins; four margins were raised after the run with its
+drift, and the partition's repair targets at placement and at the clock tree are now below two of them. Also
+passing: floorplan and scan targets, SLVT share, flat setup and hold across the hierarchy in all three modes at SS
+and FF (paths between registers), cell classes, stage drift, bump feed points, IR split, scan shift through all 60
+chains and the four-state reset run. Against release 1.5 within limits: more hold buffers (27,841 in the tile
+against 16,212) and more placed cells (200,689 against 188,063), and a static drop of 1.50% and 1.48% (1.45% and
+1.51%). RTL freeze is declared at commit d6148ac; the two port mends are the RTL changes since release 1.5.
 
 ## Targets and results
 
-Figures come from run 46 (layouts of commit 431f9d6, see [runs/](runs/README.rst)). Slack is sign-off's, at SS
+Figures come from run 47 (layouts of commit 33079d0, see [runs/](runs/README.rst)); the top's sign-off figures come from its release run. Slack is sign-off's, at SS
 with 5% OCV for setup and at FF and SS for hold. Figures that rest on the typical-only SRAM views are estimates.
 
 | Target | Limit | column_pair | xbar_tile |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, release PASS | PASS, release PASS |
-| Setup slack at SS, 941.18 ps clock (sign-off) | 0 ps or more | +7.1 ps | +16.0 ps |
-| Hold slack at FF and SS (sign-off) | 0 ps or more | +10.5 ps | +8.6 ps |
-| Flat setup and hold between registers, all modes (own check) | 0 ps or more | | setup +49.7 ps at SS, hold +9.1 ps at FF |
+| Sign-off verdict | SIGNOFF PASS | PASS, release PASS | release PASS |
+| Setup slack at SS, 941.18 ps clock (sign-off) | 0 ps or more | +26.9 ps | +35.9 ps |
+| Hold slack at FF and SS (sign-off) | 0 ps or more | +10.5 ps | +7.8 ps |
+| Flat setup and hold between registers, all modes (own check) | 0 ps or more | | setup +37.0 ps at SS, hold +8.1 ps at FF |
 | Throughput, every row and column | 100% | 100% (testbench) | 100% (testbench) |
 | Latency without contention | 12 cycles | | 9 cycles (testbench) |
 | Slot reuse after a grant | 4 cycles | | 3 cycles (testbench) |
-| Clock insertion from the clk pin, flat | 595 ps | | 595.5 ps (own check, open) |
-| Clock skew over all registers, flat | 100 ps | 66.3 ps over the four partitions' registers in the tile (own check) | 87.3 ps (own check) |
-| SLVT share of cells | 32% | 12.0% | 11.8% |
-| Static IR drop | 0.6% partition, 1.4% top, 2% both | 0.44% VDD, 0.51% VSS (estimate) | 0.92% VDD, 0.89% VSS (estimate); 1.36% VDD, 1.40% VSS with the partition's |
+| Clock insertion from the clk pin, flat | 595 ps | | 580.1 ps (own check) |
+| Clock skew over all registers, flat | 100 ps | 39.1 ps over the four partitions' registers in the tile (own check) | 60.8 ps (own check) |
+| SLVT share of cells | 32% | 11.9% | 12.6% |
+| Static IR drop | 0.6% partition, 1.4% top, 2% both | 0.48% VDD, 0.53% VSS (estimate) | 1.02% VDD, 0.95% VSS (estimate); 1.50% VDD, 1.48% VSS with the partition's |
 | Outline (die area) | 58,570 and 377,914 um2 | 58,569 um2 | 377,914 um2 |
 | Channels between partitions | 12 um | | 11.8 um |
-| RC fit of the 200 worst top nets | 10% | | 18 of 200 beyond 10%, mean 5.0% (open) |
-| Stage setup margins by class (place, clock tree, route) | from measured drift | 7 of 9 met (open) | 9 of 9 met |
+| RC fit of the 200 worst top nets | 10% | | 21 of 200 beyond 10%, mean 5.4% (open) |
+| Stage setup margins by class (place, clock tree, route) | from measured drift | 9 of 9 met | 9 of 9 met |
 | Router violations, DRC | 0 | 0, PASS | 0, PASS |
-| Power at the workload (TT) | | 78.6 mW | 461.2 mW |
-| Placed cells (logic, repair, hold and clock cells; without taps and fill) | about 26,000 and 18,000 planned | 34,427 | 61,074 |
-| Hold buffers | | 3,727 (1,998 in run 44) | 11,703 (8,220 in run 44) |
+| Power at the workload (TT) | | 78.5 mW | 461.0 mW |
+| Placed cells (logic, repair, hold and clock cells; without taps and fill) | about 26,000 and 18,000 planned | 35,486 | 58,745 |
+| Hold buffers | | 4,475 (1,998 in run 44) | 9,941 (8,220 in run 44) |
 
-Placed cells by class (`scripts/count_cells.tcl`, run 46, with run 44 for comparison):
+Placed cells by class (`scripts/count_cells.tcl`, run 47, with run 46 for comparison):
 
-| Class | column_pair, run 46 (run 44) | xbar_tile, run 46 (run 44) |
+| Class | column_pair, run 47 (run 46) | xbar_tile, run 47 (run 46) |
 |---|---|---|
-| Logic from synthesis | 13,340 (13,409) | 21,737 (21,315) |
-| Flip-flops and clock gates | 7,949 (7,949) | 9,657 (9,656) |
-| Clock buffers and inverters | 660 (696) | 857 (854) |
-| Port buffers | 1,041 (848) | 2,279 (2,283) |
-| Design repair (placement and later) | 5,462 (5,580) | 11,811 (10,900) |
-| Setup repair | 2,248 (2,341) | 2,006 (2,527) |
-| Hold buffers, memory inputs | 564 (128) | 3,587 (2,769) |
-| Hold buffers, other functional and capture paths | 2,924 (1,633) | 7,902 (5,250) |
-| Hold buffers, shift paths (and both) | 239 (237) | 214 (201) |
+| Logic from synthesis | 13,381 (13,340) | 21,585 (21,737) |
+| Flip-flops and clock gates | 7,949 (7,949) | 9,657 (9,657) |
+| Clock buffers and inverters | 654 (660) | 867 (857) |
+| Port buffers | 1,155 (1,041) | 2,288 (2,279) |
+| Design repair (placement and later) | 5,370 (5,462) | 10,375 (11,811) |
+| Setup repair | 2,502 (2,248) | 3,008 (2,006) |
+| Hold buffers, memory inputs | 821 (564) | 3,518 (3,587) |
+| Hold buffers, other functional and capture paths | 3,397 (2,924) | 6,225 (7,902) |
+| Hold buffers, shift paths (and both) | 257 (239) | 198 (214) |
 | Tie cells | 0 (0) | 1,024 (1,024) |
-| Placed cells | 34,427 (32,821) | 61,074 (56,779) |
+| Placed cells | 35,486 (34,427) | 58,745 (61,074) |
 
 The plan's sizes were the first estimate; the first synthesis at read-ahead depth 1 gave 21,911 and 22,107 cells,
 and layout roughly doubles them, mostly with hold buffers (a fifth to a quarter of the placed cells) and repeaters.
@@ -126,24 +125,29 @@ four-state simulation and equivalence checking, and their versions, are listed i
 
 ## Release
 
-Release 1.6 is the tag `v1.6`; its layouts are those of run 46 (commit 431f9d6). The commits after 431f9d6 change documents, the recorded figures and four stage margins of
-`scripts/check_margins.tcl` (raised with run 46's drift, which run 46 meets), so that the layout's inputs are those of
-431f9d6. Both levels pass the sign-off command, and the design is not signed off against every target:
+Release 1.7 is the tag `v1.7`; its layouts are those of run 47 (commit 33079d0). The commits after 33079d0 change
+documents, the recorded figures and four stage margins of `scripts/check_margins.tcl` (raised with run 47's drift,
+which run 47 meets), so that the layout's inputs are those of 33079d0. Both levels pass the sign-off command, and
+the design is not signed off against every target:
 
-- `column_pair`: SIGNOFF PASS in run 46 (28 checks) and `signoff run --release` PASS (29 checks, `drc`,
+- `column_pair`: SIGNOFF PASS in run 47 (28 checks) and `signoff run --release` PASS (29 checks, `drc`,
   `mutants` and `record` among them).
-- `xbar_tile`: SIGNOFF PASS in run 46 (29 checks) and `signoff run --release` PASS (30 checks, `levels`,
-  `drc` and `record` among them).
-- Every own check passes on run 46 except the flat clock insertion (595.5 ps against 595 ps), two of the
-  partition's stage margins and the RC fit (18 of 200 nets beyond 10%), which stay open in
-  [signoff/pending](signoff/pending) with their figures and causes.
+- `xbar_tile`: `signoff run --release` PASS (30 checks, `levels`, `drc` and `record` among them). The top's own
+  sign-off run of run 47 was ended by the out-of-memory killer before its verdict, and no other full run of the top
+  with `--record` was made; see Status.
+- Every own check passes on run 47 except the RC fit (21 of 200 nets beyond 10%), which stays open in
+  [signoff/pending](signoff/pending) with its figures and causes.
 
-`make handoff` built and checked every hand-off view of both levels from the layouts of run 46 (exit 0): LEF
-against the layout, Liberty at SS, TT and FF against the layout's port timing (worst 1.59 ps at the top), the
+`make handoff` built and checked every hand-off view of both levels from the layouts of run 47 (exit 0): LEF
+against the layout, Liberty at SS, TT and FF against the layout's port timing (worst 1.54 ps at the top), the
 netlist with supply pins against the database, and the SDC of each mode with no unmatched object. The scan chains
 are ordered along the clock tree, and the build writes their order to `build/LEVEL/reports/scan_order.rpt`. The run
-record is [runs/014_port_defects.rst](runs/014_port_defects.rst). No ECO or metal change stands in the tree.
+record is [runs/015_input_budgets_and_insertion.rst](runs/015_input_budgets_and_insertion.rst). No ECO or metal
+change stands in the tree.
 
+Release 1.6 (tag `v1.6`, run 46, commit 431f9d6) is superseded: both levels passed the sign-off command with the
+port mends, and it missed the flat clock insertion (595.5 ps against 595 ps) and two of the partition's stage
+margins.
 Release 1.5 (tag `v1.5`, run 44, commit 710899a) is superseded: both levels passed the sign-off command with every
 stage margin met and the flat insertion at 572.9 ps, and its RTL had the two defects above.
 Release 1.4 (tag `v1.4`, run 43, commit 5003ed4) is superseded: both levels passed the sign-off command, with

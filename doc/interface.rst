@@ -49,9 +49,10 @@ Clocks and modes
      - 1
 
 The reset and register port timing holds with each clock at the period that
-this table gives for its mode. In test_mode every flip-flop takes its reset
-value at each rising edge of its clock at which its reset pin is low, and the
-``reg_clk`` half sees ``rst_n`` at once.
+this table gives for its mode. Outside a reset either clock may stop, and a
+register access then completes once both run. In test_mode every flip-flop
+takes its reset value at each rising edge of its clock at which its reset pin
+is low, and the ``reg_clk`` half sees ``rst_n`` at once.
 
 Ports of the top
 ----------------

@@ -15,10 +15,10 @@ up.
 Figures name the run that they come from, as listed in the table of runs in
 ``runs/``. The current layouts are those of run 47 (release 1.7), built from
 an empty build folder on commit 33079d0. The sign-off command passed both
-levels (``--release`` PASS at both, and SIGNOFF PASS of the partition's own
-run; the top's own run was ended by the out-of-memory killer, see the run
-record), and one target of the project's own checks stays open: the RC fit
-(see Known limits).
+levels (``--release`` PASS at both, and SIGNOFF PASS of each level's own
+run with its figures recorded; the top's was run again alone on the same
+layouts, see the run record), and one target of the project's own checks
+stays open: the RC fit (see Known limits).
 
 Instantiation
 -------------
@@ -504,8 +504,8 @@ rising edge of ``clk`` or ``reg_clk`` at the pins to 941.18 ps before the
 next, because their paths are bounded only by the 941.18 ps limit and have no
 hold check. The 603 ps are the 595 ps insertion limit and the 8 ps hold
 uncertainty of the constraints. The paths' own delay covers the
-flip-flops' hold time, with at least 11 ps to spare at FF in run 46 (not
-measured again on run 47). Every
+flip-flops' hold time, with at least 11 ps to spare at FF (11.3 ps in run
+47, at ``reg_rst_n`` into its first synchronizer stage). Every
 chain holds at most 1,000 flip-flops of one clock domain, and the chains of a
 partition about 660 each at read-ahead depth 1. The chains are stitched after
 placement, so the RTL ties the scan outputs to 0 and only the netlist and the

@@ -1901,12 +1901,12 @@ synthesis to GDS at R = 1 on one commit: run 47 (``make signoff`` from an
 empty build folder on commit 33079d0, release 1.7) gave SIGNOFF PASS for the
 partition, and ``signoff run --release`` passed at both levels on the same
 layouts; the top's own sign-off run of that ``make signoff`` was ended by
-the out-of-memory killer, and its figures were recorded by a run of the
-placement and slack checks (run record Input budgets in the partition's
-flow, and the top's placement repair). Setup is +26.9 and +35.9 ps, hold
-+10.5 and +7.8 ps, the flat insertion 580.1 ps and the flat skew 60.8 ps,
-all eighteen stage classes meet their margins, and the tile has 27,841 hold
-buffers (16,212 in run 44). One target that the command does not measure
+the out-of-memory killer, and a full sign-off of the top with its figures
+recorded, run alone on the same layouts, gave SIGNOFF PASS (run record
+Input budgets in the partition's flow, and the top's placement repair).
+Setup is +26.9 and +35.9 ps, hold +10.5 and +7.8 ps, the flat insertion
+580.1 ps and the flat skew 60.8 ps, all eighteen stage classes meet their
+margins, and the tile has 27,841 hold buffers (16,212 in run 44). One target that the command does not measure
 is open: the RC fit of the 200 worst top nets (21 of 200 beyond 10%).
 Figures that rest on the SRAM views are estimates.
 

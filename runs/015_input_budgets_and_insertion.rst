@@ -150,11 +150,22 @@ checks`` then ran every own check, with the top's figures read from its
 release run. ``make handoff`` built and checked every view (exit 0, worst
 Liberty difference 1.54 ps at the top).
 
+The top's sign-off was then run alone on the same layouts, at commit
+c914df7 (whose changes after 33079d0 are documents and margins, so the
+layouts' inputs are the same): ``signoff run signoff/xbar_tile.toml -j 12
+--record`` gave SIGNOFF PASS with 29 checks in 1 h 59 min, and wrote the
+top's 21 figures. Against the figures that stood, it renewed the workload
+power (461.15 to 460.95 mW) and the wire length (1.575e6 to 1.557e6 um, both
+run 46's until then); the rest were equal. ``make -k checks`` ran again with
+the top's figures from this run: every result was as before, judged now
+against the four raised margins (below), and the RC fit missed as before.
+
 .. code-block:: text
 
    SIGNOFF PASS column_pair: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    --release: SIGNOFF PASS column_pair: 29 passed; SIGNOFF PASS xbar_tile: 30 passed
    --only placement,slack --record: SIGNOFF PARTIAL xbar_tile: 2 passed (6 figures written)
+   --record, alone at c914df7: SIGNOFF PASS xbar_tile: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
    column_pair  setup/func/SS 0.026881 ns, cfg_col_limit[5] to g_column[0].g_row[1].u_crosspoint.u_sram.u_macro/addr_in[1]
    xbar_tile    setup/func/SS 0.035882 ns, row_data[366] to g_row[2].u_input.flit[110]$_DFF_P_/D
    check_clock: insertion 580.1 ps, limit 595 ps, PASS
@@ -238,11 +249,10 @@ that the flow at this commit still rebuilds run 47.
 Not done
 --------
 
-- The top's ``make signoff`` step did not run to its verdict (see above).
-  The top is signed off by its release run, which ran every check of the
-  sign-off command on the same layout, and its recorded figures come from
-  the ``--only placement,slack --record`` run and, for the figures that it
-  did not renew, from run 46.
+- The top's ``make signoff`` step did not run to its verdict (see above);
+  its SIGNOFF PASS and recorded figures come from the sign-off run made
+  alone afterwards on the same layouts. No ``make signoff`` from an empty
+  build folder has since run both levels to their verdicts in one go.
 - The RC fit of the 200 worst top nets still misses (21 of 200), as in
   every release; it stays in ``signoff/pending``.
 - Hold buffers and placed cells are above release 1.5's (27,841 hold

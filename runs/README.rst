@@ -776,7 +776,7 @@ the standard cell area.
    * - 47
      - 33079d0 (row bus and configuration inputs timed 20 ps tighter in the partition's flow, top's placement repair closes every reachable end, top's clock tree repair aims at 55 ps), from an empty build folder (release 1.7)
      - both
-     - SIGNOFF PASS for the partition and --release PASS at both levels; the top's own sign-off run was ended by the out-of-memory killer, and its figures were recorded with --only placement,slack; own checks pass but the RC fit (21 of 200)
+     - SIGNOFF PASS at both levels with their figures recorded and --release PASS at both levels; the top's own sign-off step of make signoff was ended by the out-of-memory killer, and the top's SIGNOFF PASS comes from a run of its own on the same layouts (c914df7); own checks pass but the RC fit (21 of 200)
      - +26.9 and +35.9 (sign-off)
      - 0
      - +10.5 and +7.8

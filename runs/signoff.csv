@@ -35,8 +35,8 @@ xbar_tile,exceptions,8
 xbar_tile,hold_slack_ns,0.007755
 xbar_tile,max_delays_ns,0.94118
 xbar_tile,period_ns,0.94118
-xbar_tile,power_mw,461.152
+xbar_tile,power_mw,460.952
 xbar_tile,setup_slack_ns,0.035882
 xbar_tile,synth_cells,31993
 xbar_tile,timed_endpoints,78133
-xbar_tile,wire_length_um,1.57509e+06
+xbar_tile,wire_length_um,1.55735e+06

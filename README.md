@@ -19,11 +19,10 @@ Both levels pass the sign-off command on the layouts of commit 33079d0 (release 
 
 - `column_pair`: SIGNOFF PASS (28 checks passed) with its figures recorded, and then `signoff run --release` PASS
   (29 checks passed);
-- `xbar_tile`: `signoff run --release` PASS (30 checks passed, `record` among them). The top's own sign-off run of
-  `make signoff` did not reach a verdict: the out-of-memory killer ended it while the partition's release run, the
-  hand-off and a picture ran beside it. Its recorded figures in [runs/signoff.csv](runs/signoff.csv) were renewed
-  by `signoff run --only placement,slack --record` on the same layout (cell area, setup and hold slack, period,
-  core and die area); the others are run 46's, which the release run's `record` check found within 2%.
+- `xbar_tile`: `signoff run --release` PASS (30 checks passed, `record` among them), and SIGNOFF PASS (29 checks
+  passed) with its figures recorded, from `signoff run signoff/xbar_tile.toml -j 12 --record` run alone on the same
+  layouts at commit c914df7. The top's own sign-off step inside `make signoff` did not reach a verdict: the
+  out-of-memory killer ended it while the partition's release run, the hand-off and a picture ran beside it.
 
 Release 1.7 has release 1.6's RTL, which mends two defects at the ports (run record
 [runs/014_port_defects.rst](runs/014_port_defects.rst)). Its layout settings close the three own checks that
@@ -132,9 +131,9 @@ the design is not signed off against every target:
 
 - `column_pair`: SIGNOFF PASS in run 47 (28 checks) and `signoff run --release` PASS (29 checks, `drc`,
   `mutants` and `record` among them).
-- `xbar_tile`: `signoff run --release` PASS (30 checks, `levels`, `drc` and `record` among them). The top's own
-  sign-off run of run 47 was ended by the out-of-memory killer before its verdict, and no other full run of the top
-  with `--record` was made; see Status.
+- `xbar_tile`: `signoff run --release` PASS (30 checks, `levels`, `drc` and `record` among them), and SIGNOFF PASS
+  (29 checks) with `--record` on the same layouts, run alone after the top's step of `make signoff` was ended by
+  the out-of-memory killer; see Status.
 - Every own check passes on run 47 except the RC fit (21 of 200 nets beyond 10%), which stays open in
   [signoff/pending](signoff/pending) with its figures and causes.
 

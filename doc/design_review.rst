@@ -11,7 +11,8 @@ fixed. Rows 19 to 29 were found by the layout and closure runs. Rows 30 and 31
 are survivors of the sign-off mutants check of the top that no sequence at the
 ports can show, so unit testbenches of their modules cover them. Rows 32 and
 33 are changes of the clock and scan structure that the hold buffer recovery
-of release 1.4 made.
+of release 1.4 made. Row 34 is a one-line fault that passed every test of the
+test command, which only a start from an unknown state shows at the ports.
 
 Bench runs are runs of the top-level testbench ``tb/xbar_tile_tb.sv`` with the
 plusarg given. Runs built at R = 1, 2 and 3 use the read-ahead depth as a
@@ -402,3 +403,24 @@ recorded yet.
      - Run 43: sign-off's setup and hold at both levels, the flat clock
        insertion and skew (``make check-clock``) and the step's log of each
        memory's clock arrival, input setup and read setup.
+   * - 34
+     - A lost reset of ``row_errors``, the register file's stage that sums
+       the crosspoint credit errors of a cycle, passed every test of the
+       test command. The stage then keeps its power-up value through the
+       first core reset, and ``CREDIT_ERRORS`` adds that value once after
+       the reset. The bench runs start from zeros, where the stage holds
+       zero; ``+test=reset_random_start`` starts from random values, but
+       its core runs out of reset before its first core reset, so the stage
+       has loaded the cycle's error sum, zero, by then.
+     - minor
+     - The RTL resets the stage, so it is unchanged. The four-state reset
+       simulation now reads every mapped register through the register
+       port after reset and a short run, and requires every word known and
+       equal to its reset value, or to one for the row 0 and column 0
+       counts of the one flit sent. The bench keeps its twelve runs, the
+       most that the sign-off command's bench takes, so no bench run was
+       added.
+     - ``make check-four-state`` in ``make checks`` and ``make ci``. With
+       the lost reset it fails with ``register 0x38 read xxxx...xxxx, with
+       unknown bits``; with ``XP_CREDIT_LIMIT``'s reset value made 127 it
+       fails with ``register 0x10 read 0x0000007f, expected 0x00000080``.

@@ -32,6 +32,9 @@ step "unit testbench of column_pair" bash tests/cases/run_column_pair_unit.sh
 step "unit testbench of xbar_tile" bash tests/cases/run_xbar_top_unit.sh
 step "unit testbenches of row_input and input_scheduler" bash tests/cases/run_module_units.sh
 
+# Four-state reset run of the top: control outputs and every register word known after reset
+step "four-state reset run of xbar_tile" make check-four-state
+
 # Flow through global placement of the partition
 step "placement of column_pair" make column_pair-place THREADS="$threads"
 step "placed design check of column_pair" make check-placed-column_pair THREADS="$threads"

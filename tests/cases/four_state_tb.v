@@ -35,6 +35,10 @@ module four_state_tb;
     reg checking;
     integer unknowns;
     integer cycles;
+    integer mismatches;
+    integer address;
+    reg [31:0] read_data;
+    reg [31:0] expected;
 
     xbar_tile dut (
         .clk              (clk),
@@ -97,6 +101,7 @@ module four_state_tb;
                 @(posedge reg_clk);
                 wait_cycles = wait_cycles + 1;
             end
+            read_data = reg_rdata;
             reg_req <= 1'b0;
             while (reg_ack !== 1'b0 && wait_cycles < 200) begin
                 @(posedge reg_clk);
@@ -107,9 +112,28 @@ module four_state_tb;
         end
     endtask
 
+    // Value of a mapped register at the end of the run: the reset value, or one for the row 0 and column 0 counts of
+    // the one flit sent
+    function [31:0] end_value;
+        input [7:0] address;
+        begin
+            if (address < 8'h10)
+                end_value = 32'h0000_00FF;
+            else if (address == 8'h10)
+                end_value = 32'd128;
+            else if (address >= 8'h18 && address < 8'h20)
+                end_value = 32'd16;
+            else if (address == 8'h20 || address == 8'h30)
+                end_value = 32'd1;
+            else
+                end_value = 32'd0;
+        end
+    endfunction
+
     initial begin
         checking = 1'b0;
         unknowns = 0;
+        mismatches = 0;
         rst_n = 1'b0;
         reg_rst_n = 1'b0;
         scan_en = 1'b0;
@@ -154,10 +178,25 @@ module four_state_tb;
             @(posedge clk);
         end
 
-        if (unknowns == 0) begin
+        // Read every mapped register: each word must be known and hold its expected value
+        for (address = 0; address < 8'h39; address = address + 1) begin
+            if (address <= 8'h10 || address >= 8'h18) begin
+                register_access(1'b0, address[7:0], 32'd0);
+                expected = end_value(address[7:0]);
+                if (^read_data === 1'bx) begin
+                    $error("four state: register 0x%02h read %b, with unknown bits", address, read_data);
+                    unknowns = unknowns + 1;
+                end else if (read_data !== expected) begin
+                    $error("four state: register 0x%02h read 0x%08h, expected 0x%08h", address, read_data, expected);
+                    mismatches = mismatches + 1;
+                end
+            end
+        end
+
+        if (unknowns == 0 && mismatches == 0) begin
             $display("FOUR STATE PASS");
         end else begin
-            $display("FOUR STATE FAIL unknowns=%0d", unknowns);
+            $display("FOUR STATE FAIL unknowns=%0d mismatches=%0d", unknowns, mismatches);
         end
         $finish;
     end

@@ -98,7 +98,7 @@ and margins, IR split, bump feed points, scan shift through all 60 chains and th
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: function sign-off checks and unit testbenches of both levels, the partition through global placement with its checks and equivalence, and early constraint checks of both levels |
+| `make ci` | The test command: function sign-off checks and unit testbenches of both levels, the four-state reset run of the top, the partition through global placement with its checks and equivalence, and early constraint checks of both levels |
 | `make sim` | The testbench's 12 runs and the unit testbenches of both levels, the row input and the input scheduler in Verilator |
 | `make read-ahead` | The testbench at read-ahead depths 1, 2 and 3 |
 | `make model` | The two Murphi models (outside CI) |

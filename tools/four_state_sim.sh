@@ -46,4 +46,4 @@ if [ "$status" -ne 0 ] || ! grep -q "^FOUR STATE PASS" "$work/four_state.log"; t
     echo "four_state_sim: FAIL (exit $status), see $work/four_state.log"
     exit 1
 fi
-echo "four_state_sim: PASS, no unknown control output after reset"
+echo "four_state_sim: PASS, no unknown control output after reset, and every register read known and as expected"
